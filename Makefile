@@ -1,0 +1,102 @@
+# prach_engine build: synthesis, physical stages and sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN ?= prach_engine
+LANES ?= 8
+THREADS ?= 4
+BUILD ?= build
+
+include flow/config.mk
+
+SYNTH_DIR ?= $(BUILD)/synth
+FLOW_DIR ?= $(BUILD)/flow
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SDC_FUNC := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+export DESIGN LANES THREADS TMPDIR := /tmp
+export SYNTH_DIR RTL_FILES MACRO_LIBS CLOCK_GATE_MAP
+export SYNTH_CLOCK_PS SYNTH_LIBS SYNTH_DFF_LIB SYNTH_DRIVER SYNTH_LOAD_FF
+export SYNTH_TIEHI SYNTH_TIELO SYNTH_BUFFER SYNTH_DONT_USE
+export PLATFORM_DIR NETLIST SDC_FUNC SDC_SHIFT
+export LIB_SLOW LIB_TYPICAL LIB_FAST TECH_LEF SC_LEFS MACRO_LEFS
+export CORE_UTILIZATION CORE_ASPECT SIGNAL_LAYERS
+
+.PHONY: all flow synth floorplan pdn place cts route final early early-synth signoff ci clean FORCE
+
+all: flow
+flow: final
+
+# Stamps
+# Each output depends on a stamp that flow/stamp.sh rewrites only when the
+# content of the inputs changes, so a touched but unchanged file rebuilds
+# nothing and a changed one rebuilds every stage after it.
+FORCE:
+
+# Synthesis
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/synth.sha: FORCE
+	@flow/stamp.sh $@ "LANES=$(LANES) $$(yosys -V)" $(RTL_FILES) flow/synth.tcl $(CLOCK_GATE_MAP) flow/config.mk
+
+$(NETLIST): $(SYNTH_DIR)/synth.sha
+	mkdir -p $(SYNTH_DIR)/reports
+	yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+	cat $(SYNTH_DIR)/reports/synth_area.txt
+
+# Physical stages
+# Each stage reads the database of the one before (the floorplan reads the
+# netlist) and writes its own under $(FLOW_DIR). The stage scripts read the
+# functional SDC with scan_en and test_mode left free, so that repair also
+# fixes hold on the shift paths.
+STAGES := 1_floorplan 2_pdn 3_place 4_cts 5_route 6_final
+STAGE_SCRIPTS := $(foreach stage,$(STAGES),flow/scripts/$(stage).tcl)
+SHARED_SCRIPTS = $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard flow/scripts/*.tcl)))
+
+define stage_rules
+$(FLOW_DIR)/$(1).sha: $(2) FORCE
+	@flow/stamp.sh $$@ "$$$$(openroad -version)" $(2) flow/scripts/$(1).tcl $$(SHARED_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT) flow/config.mk
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
+	mkdir -p $(FLOW_DIR)/logs
+	BUILD_DIR=$(FLOW_DIR) SDC_FREE_TEST_INPUTS=1 \
+	  openroad -no_init -exit -threads $(THREADS) flow/scripts/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log
+	test -f $$@
+endef
+
+$(eval $(call stage_rules,1_floorplan,$(NETLIST)))
+$(eval $(call stage_rules,2_pdn,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stage_rules,3_place,$(FLOW_DIR)/2_pdn.odb))
+$(eval $(call stage_rules,4_cts,$(FLOW_DIR)/3_place.odb))
+$(eval $(call stage_rules,5_route,$(FLOW_DIR)/4_cts.odb))
+$(eval $(call stage_rules,6_final,$(FLOW_DIR)/5_route.odb))
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn: $(FLOW_DIR)/2_pdn.odb
+place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/6_final.odb
+
+# Sign-off
+early-synth: $(NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) --out $(BUILD)/signoff_early_synth -j $(THREADS)
+
+early: $(FLOW_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb --out $(BUILD)/signoff_early -j $(THREADS)
+
+signoff: $(FLOW_DIR)/6_final.odb
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(THREADS)
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci -j $(THREADS)
+	$(MAKE) early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

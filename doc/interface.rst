@@ -119,7 +119,8 @@ functional reset, and its content is undefined until written and after scan shif
 
 A configuration packet is held (``prof_tready`` low) until every earlier profile has been searched and
 any pending occasion boundary, scheduler pass included, has finished. Its write then takes effect for
-every later profile and boundary.
+every later profile and boundary. A packet that has been accepted is never lost: a core reset after
+the transfer leaves a codebook write in place (the registers are cleared by the reset as usual).
 
 Power and accumulation
 ----------------------
@@ -130,7 +131,9 @@ into its slot. A later repetition adds ``p`` to the stored bin, saturating at ``
 
 A slot is started by a profile with ``first_rep`` = 1. A profile with ``first_rep`` = 0 for a slot that
 has not been started since the last core reset is accepted and dropped, and counted in the
-``dropped_profiles`` field of the occasion's last report. Its last beat's tags still count.
+``dropped_profiles`` field of the last report of its occasion. Its last beat's tags still count. The
+count covers the profiles that follow the previous profile carrying ``occasion_end``, in stream order.
+The discarded remainder of a profile after a core reset is not counted.
 
 Search
 ------
@@ -292,10 +295,13 @@ After it the ingress accepts and discards beats of kind 0 until the next beat of
 of an interrupted profile is dropped. The ``occasion_end`` tag of a discarded last beat still ends an
 occasion. Configuration packets are always accepted. On the beam side, the command in flight is
 completed, the rest of its list and any waiting list are abandoned, and no new command starts until the
-core side has left reset.
+core side has left reset. Because the core reset reaches the beam side through a synchronizer, a command
+may still start up to 8 ``beam_clk`` cycles after the core reset is asserted, never later.
 
 A beam reset alone clears the beam side. ``bcmd_valid`` falls at once and the lists waiting or in
-flight are abandoned, and the core side treats them as sent.
+flight are abandoned, and the core side treats them as sent. A list made by a boundary up to 16
+``beam_clk`` cycles after the beam reset ends may also be abandoned, whole. A list made later goes out
+whole. A list is never resumed part-way.
 
 With both resets asserted together the whole engine is cleared. After the resets end,
 ``prof_tready`` rises within 32 cycles of ``core_clk`` and the first profile beat is accepted then.

@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 DESIGN ?= prach_engine
-LANES ?= 8
+LANES ?= 4
 THREADS ?= 4
 BUILD ?= build
 

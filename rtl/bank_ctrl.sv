@@ -126,6 +126,7 @@ module bank_ctrl #(
   logic [3:0] read_hit;
   logic [3:0] write_hit;
   logic [3:0] search_hit;
+  logic [3:0] search_want;
 
   assign rmw_read = rmw_valid & ~rmw_first;
   assign search_group = search_beat[1:0];
@@ -138,6 +139,7 @@ module bank_ctrl #(
     assign read_hit[g] = rmw_read & (rmw_beat[1:0] == 2'(g));
     assign write_hit[g] = add_tag.valid & (add_tag.beat[1:0] == 2'(g));
     assign search_hit[g] = search_grant & (search_group == 2'(g));
+    assign search_want[g] = search_req & (search_group == 2'(g));
   end
 
   // group control registers
@@ -158,12 +160,14 @@ module bank_ctrl #(
     end
   end
 
+  // The address gate opens on a search request, granted or not, to keep the grant out of the gate
+  // enable. A refused request always loses to the access that refused it in the address select.
   for (genvar g = 0; g < 4; g++) begin : g_addr
     logic addr_clk;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (rst | read_hit[g] | write_hit[g] | search_hit[g]),
+      .enable      (rst | read_hit[g] | write_hit[g] | search_want[g]),
       .test_enable (scan_en),
       .gated_clk   (addr_clk)
     );

@@ -1,10 +1,8 @@
-// Peak search over finished slots, one beat of eight bins per granted read.
-// Profiles to search come in order from the ingress, each with its tags, and wait here for their
-// threshold. The beats of a slot are read back through the bank port, reduced to the largest bin of
-// the beat in three compare stages, and merged into the running maximum of the cyclic-shift window.
-// A window whose maximum exceeds the threshold gives one detection, and a profile marked as the last
-// of its occasion ends with an end event. Events wait in a queue of ten, and a read is issued only
-// while every event that it might produce has a place, so the search stalls and never loses data.
+// Peak search over finished slots, one beat of eight bins per granted read. Profiles wait here in
+// order for their threshold, then their beats are read back, reduced to the largest bin in three
+// compare stages and merged into the maximum of the cyclic-shift window. A window above threshold
+// gives one detection, and a read is issued only while each event it might produce has a place in
+// the event queue, so a stalled back end stops the search without losing data.
 
 module peak_search (
   input  logic         clk,
@@ -51,7 +49,7 @@ module peak_search (
 );
 
   localparam int JOB_DEPTH   = 4;
-  localparam int EVENT_DEPTH = 10;
+  localparam int EVENT_DEPTH = 11;
   localparam int STORE_DEPTH = EVENT_DEPTH - 1;
 
   typedef struct packed {
@@ -87,6 +85,7 @@ module peak_search (
   typedef struct packed {
     logic [31:0] value;
     logic [2:0]  bin;
+    logic        above;
   } candidate_t;
 
   typedef struct packed {
@@ -222,7 +221,8 @@ module peak_search (
 
   assign issue = active & credit & (active_end_only | search_grant);
   assign issue_last = active_end_only | (active_beat == 5'd31);
-  assign issue_pusher = active_end_only | ((active_beat & beat_mask) == beat_mask) | (issue_last & active_end);
+  assign issue_pusher = active_end_only | ((active_beat & beat_mask) == beat_mask)
+                      | (issue_last & active_end);
   assign finish = issue & issue_last;
 
   assign head_ready = (job_count != 3'd0) & (~head.searched | (threshold_count != 3'd0));
@@ -282,7 +282,9 @@ module peak_search (
       active_beat <= active_beat + 5'd1;
   end
 
-  // job information, one entry for the job being issued and one for the job draining
+  // job information
+  // Two entries alternate, one for the job being issued and one for the job still in the
+  // compare stages.
   info_t info_q [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_info
@@ -305,7 +307,7 @@ module peak_search (
     assign info_q[s] = entry;
   end
 
-  // tokens, one for each issued beat or end
+  // tokens of issued beats and ends
   token_t [7:1] token;
 
   always_ff @(posedge clk) begin
@@ -335,10 +337,10 @@ module peak_search (
   end
 
   // compare tree, lowest bin wins a tie
-  candidate_t [3:0] pair;
-  candidate_t [3:0] pair_q;
-  candidate_t [1:0] quad;
-  candidate_t [1:0] quad_q;
+  candidate_t pair   [4];
+  candidate_t pair_q [4];
+  candidate_t quad   [2];
+  candidate_t quad_q [2];
   candidate_t best;
   candidate_t best_q;
 
@@ -346,14 +348,39 @@ module peak_search (
     logic upper;
 
     assign upper = bins_q[2*i+1] > bins_q[2*i];
-    assign pair[i] = upper ? {bins_q[2*i+1], 2'(i), 1'b1} : {bins_q[2*i], 2'(i), 1'b0};
+    assign pair[i] = upper ? {bins_q[2*i+1], 2'(i), 1'b1, 1'b0} : {bins_q[2*i], 2'(i), 1'b0, 1'b0};
   end
+
+  // The threshold is compared here, beside the second compare level, to keep it out of the merge.
+  info_t       pair_info;
+  logic [31:0] pair_threshold;
+
+  assign pair_info = info_q[token[5].sel];
+  assign pair_threshold = pair_info.threshold;
 
   for (genvar i = 0; i < 2; i++) begin : g_quad
-    assign quad[i] = (pair_q[2*i+1].value > pair_q[2*i].value) ? pair_q[2*i+1] : pair_q[2*i];
+    logic upper;
+    logic upper_above;
+    logic lower_above;
+
+    candidate_t lower_in;
+    candidate_t upper_in;
+
+    assign lower_in = pair_q[2*i];
+    assign upper_in = pair_q[2*i+1];
+    assign upper = upper_in.value > lower_in.value;
+    assign upper_above = upper_in.value > pair_threshold;
+    assign lower_above = lower_in.value > pair_threshold;
+    assign quad[i] = upper ? {upper_in.value, upper_in.bin, upper_above}
+                           : {lower_in.value, lower_in.bin, lower_above};
   end
 
-  assign best = (quad_q[1].value > quad_q[0].value) ? quad_q[1] : quad_q[0];
+  candidate_t quad_low;
+  candidate_t quad_high;
+
+  assign quad_low = quad_q[0];
+  assign quad_high = quad_q[1];
+  assign best = (quad_high.value > quad_low.value) ? quad_high : quad_low;
 
   logic pair_clk;
   logic quad_clk;
@@ -381,11 +408,13 @@ module peak_search (
   );
 
   always_ff @(posedge pair_clk) begin
-    pair_q <= pair;
+    for (int i = 0; i < 4; i++)
+      pair_q[i] <= pair[i];
   end
 
   always_ff @(posedge quad_clk) begin
-    quad_q <= quad;
+    for (int i = 0; i < 2; i++)
+      quad_q[i] <= quad[i];
   end
 
   always_ff @(posedge best_clk) begin
@@ -399,7 +428,6 @@ module peak_search (
   logic [4:0]  tail_window;
   logic        tail_data;
   logic        tail_window_last;
-  logic        best_above;
   logic        run_wins;
   logic [31:0] run_value;
   logic [7:0]  run_ta;
@@ -409,8 +437,8 @@ module peak_search (
   logic        merged_above;
   logic        detect;
   logic        tail_end;
-  logic        push;
-  event_t      event_in;
+  logic        merge_push;
+  event_t      merge_event;
 
   assign tail = token[7];
   assign tail_info = info_q[tail.sel];
@@ -419,17 +447,16 @@ module peak_search (
   assign tail_data = tail.valid & ~tail.end_only;
   assign tail_window_last = tail_position == beat_mask;
 
-  assign best_above = best_q.value > tail_info.threshold;
   assign run_wins = (tail_position != 5'd0) & (run_value >= best_q.value);
   assign merged_value = run_wins ? run_value : best_q.value;
   assign merged_ta = run_wins ? run_ta : {tail_position, best_q.bin};
-  assign merged_above = run_wins ? run_above : best_above;
+  assign merged_above = run_wins ? run_above : best_q.above;
 
   assign detect = tail_data & tail_window_last & merged_above;
   assign tail_end = tail.valid & tail.job_last & tail_info.occasion_end;
-  assign push = detect | tail_end;
+  assign merge_push = detect | tail_end;
 
-  assign event_in = {detect, tail_end, tail_info.root + 6'(tail_window), merged_ta, tail_info.level,
+  assign merge_event = {detect, tail_end, tail_info.root + 6'(tail_window), merged_ta, tail_info.level,
                      tail_info.beam, tail_info.parent, merged_value, tail_info.dropped};
 
   logic run_clk;
@@ -460,7 +487,34 @@ module peak_search (
     end
   end
 
-  // event queue: output register and store
+  // event register
+  logic   push;
+  logic   push_unused;
+  event_t event_in;
+  logic   event_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push <= 1'b0;
+      push_unused <= 1'b0;
+    end else begin
+      push <= merge_push;
+      push_unused <= tail.valid & tail.pusher & ~merge_push;
+    end
+  end
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (rst | merge_push),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    event_in <= merge_event;
+  end
+
+  // event queue
   event_t     out_q;
   logic       out_valid;
   event_t     store_q [STORE_DEPTH];
@@ -560,21 +614,20 @@ module peak_search (
   assign ev_power = out_q.power;
   assign ev_dropped_profiles = out_q.dropped;
 
-  // credit: held events plus pushers in flight
+  // event credit
   logic credit_take;
-  logic credit_unused;
 
   assign credit_take = issue & issue_pusher;
-  assign credit_unused = tail.valid & tail.pusher & ~push;
 
   always_ff @(posedge clk) begin
     if (rst)
       reserved <= '0;
     else
-      reserved <= reserved + 4'(credit_take) - 4'(credit_unused) - 4'(out_done);
+      reserved <= reserved + 4'(credit_take) - 4'(push_unused) - 4'(out_done);
   end
 
-  // idle, with two cycles of margin after the last event so that the back end has seen it
+  // idle
+  // Idle waits two cycles after the last event transfer, so that back_idle has seen the event.
   logic [1:0] recent_transfer;
 
   always_ff @(posedge clk) begin
@@ -593,6 +646,6 @@ module peak_search (
   end
 
   assign idle = ~active & (job_count == 3'd0) & (threshold_count == 3'd0) & (reserved == 4'd0)
-              & tokens_idle & (recent_transfer == 2'b00);
+              & tokens_idle & ~push_unused & (recent_transfer == 2'b00);
 
 endmodule

@@ -1,7 +1,7 @@
 // PRACH beam-refinement engine, top level
 
 module prach_engine #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -1,9 +1,8 @@
-// Profile ingress. Beats are registered at the pins and each stays in the input register for
-// 8/LANES cycles while the lanes take its bins. The ingress follows profiles and occasions, keeps
-// the started and busy bits of the slots and the count of dropped profiles, and hands searched
-// profiles and occasion ends to the peak search in order. prof_tready and the hold decision are
-// registered predictions for the beat that will sit in the input register next cycle, so a beat
-// is never taken that cannot be stored.
+// Profile ingress. Beats are registered at the pins, and each beat stays in the input register
+// for 8/LANES cycles while the lanes take its bins. The ingress follows profiles and occasions,
+// keeps the started and busy bits of the slots, and hands searched profiles and occasion ends to
+// the peak search in order. prof_tready and the hold decision are registered predictions for the
+// beat that sits in the input register in the next cycle, so no beat is taken without a place.
 
 module prof_ingress #(
   parameter int LANES = 8
@@ -68,6 +67,7 @@ module prof_ingress #(
 
   // input register
   logic         ready_q;
+  logic         in0_valid;
   logic         accept;
   logic         in0_clk;
   logic [383:0] in0_data;
@@ -77,9 +77,15 @@ module prof_ingress #(
   assign accept = prof_tvalid & ready_q & ~rst_in;
   assign ready_int = ready_q;
 
+  // An accepted codebook packet waits in the input register through a core reset and is
+  // written afterwards, because the codebook keeps its content over a functional reset.
+  logic keep_codebook;
+
+  assign keep_codebook = in0_valid & (in0_user[1:0] == KIND_CONFIG) & (in0_user[7:2] == 6'h10);
+
   clock_gate u_in0_gate (
     .clk         (clk),
-    .enable      (rst | accept),
+    .enable      ((rst & ~keep_codebook) | accept),
     .test_enable (scan_en),
     .gated_clk   (in0_clk)
   );
@@ -121,7 +127,6 @@ module prof_ingress #(
   logic [31:0] busy;
 
   // beat in the input register
-  logic in0_valid;
   logic in0_phase;
   logic blocked_q;
   logic drop_q;
@@ -168,7 +173,8 @@ module prof_ingress #(
   assign drop_now = start_profile & drop_q;
 
   // searched profiles and occasion ends
-  assign job_push = (end_profile & ((prof_last_rep & ~prof_drop) | in0_occasion_end)) | (leave & is_stray_end);
+  assign job_push = (end_profile & ((prof_last_rep & ~prof_drop) | in0_occasion_end))
+                  | (leave & is_stray_end);
   assign job_searched = end_profile & prof_last_rep & ~prof_drop;
   assign job_slot = prof_slot;
   assign job_root = in0_user[7:2];
@@ -385,7 +391,7 @@ module prof_ingress #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      in0_valid <= 1'b0;
+      in0_valid <= keep_codebook;
       in0_phase <= 1'b0;
       ready_q <= 1'b0;
       blocked_q <= 1'b1;

@@ -3,8 +3,8 @@ Design review of the PRACH beam-refinement engine
 
 The plan was reviewed before design work by working concrete cases through it and recomputing its
 budgets. Rows DR1 to DR15 are the faults found in the plan, and rows R2-1 to R2-6 come from a second
-review of the port and register behaviour. Each fix is now part of the specification or the interface.
-No requirement was eased.
+review of the port and register behaviour. Rows RTL-1 and RTL-2 were found while the RTL was
+written. Each fix is now part of the specification or the interface. No requirement was eased.
 
 Bench runs are named by their ``+test`` name. Placement and routing runs are recorded in ``runs/``.
 
@@ -170,3 +170,21 @@ Bench runs are named by their ``+test`` name. Placement and routing runs are rec
      - The first beat of a profile has beat kind 1. After a core reset only kind-0 beats before the next
        kind-1 beat are discarded, and configuration packets are always accepted.
      - core_reset (a reset between profiles, a configuration packet right after the reset), random
+   * - RTL-1
+     - serious
+     - A configuration packet waited until no occasion start was buffered. The start of the occasion in
+       progress stays queued until its boundary, so a packet between two profiles of one occasion
+       waited for a boundary that waited for the profiles behind the packet, and the stream stopped.
+     - ``back_idle`` covers only the table's detection register, the boundary scan and the scheduler
+       pass, and ignores queued occasion starts and table loads. The ingress also waits two cycles after
+       the last event transfer, so that ``back_idle`` has seen it.
+     - config (a packet between two profiles of one occasion), random
+   * - RTL-2
+     - serious
+     - With the fix of RTL-1, a ``TA_WINDOW`` write can meet a shadow set that already holds the next
+       occasion's table, loaded with bounds from the old window, and the plan rebuilt the stored bounds
+       of the active set only. After a change from 2 to 3 an entry at TA 10 was swapped in with bounds 8
+       to 12, so a detection at TA 13 started a second entry.
+     - The bounds are formed from the detection's TA and the current ``TA_WINDOW`` in the detection's
+       register stage, and no entry stores them. A write takes effect at the next detection.
+     - config (``TA_WINDOW`` writes between profiles)

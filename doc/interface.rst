@@ -257,8 +257,9 @@ buffers waiting holds until the beam side has finished one of them.
 Throughput
 ----------
 
-With ``N`` power lanes (4 to 8), the engine accepts one profile beat every ``8 / N`` cycles, so a profile
-takes ``256 / N`` cycles. With the report and beam-command sinks always ready and occasions of at
+With ``N`` power lanes, the engine accepts one profile beat every ``ceil(8 / N)`` cycles, so a profile
+takes 32 cycles at eight lanes and 64 cycles at four to seven lanes. This revision is built with four
+lanes. With the report and beam-command sinks always ready and occasions of at
 least four profiles, the engine never holds ``prof_tready`` low except for configuration packets and a
 first beat whose slot is still being searched.
 

@@ -9,10 +9,10 @@ over successive PRACH occasions. Refined detections go to the L1 processor as re
 measure in the next occasion go to the front-end controller as beam commands.
 
 The SoC has one engine for each antenna panel, so ``prach_engine`` is hardened once and placed twice.
-We build it flat, as one level, in ASAP7 with the platform's fakeram abstracts. About 50,000 placed
-cells and 21 macros do not justify a partition, and a single level keeps the hypothesis loop, the bank
-channels and the clock tree under one placer and one timer. The block's flat timing is therefore its
-own timing.
+We build it flat, as one level, in ASAP7 with the platform's fakeram abstracts. About 59,000
+synthesized cells and 21 macros do not justify a partition, and a single level keeps the hypothesis
+loop, the bank channels and the clock tree under one placer and one timer. The block's flat timing is
+therefore its own timing.
 
 Everything that can be seen at the ports and in the register set, with every format and ordering rule,
 is in *Interface of the PRACH beam-refinement engine*. This document covers how the block is built.
@@ -25,18 +25,25 @@ profile stream. The data moves west to east across the die in this order:
 
 #. the ingress registers the stream at the west pins and separates configuration packets from profiles
 #. ``LANES`` power lanes square and sum the four 12-bit fields of each bin
-#. the lanes read, add and write back the accumulated bins in 16 banks
+#. the bank controller reads, adds and writes back the accumulated bins in 16 banks
 #. the noise floor sums the last repetition as it is written and forms the threshold
 #. the peak search reads the finished slot back and gives at most one detection a cycle
 #. the hypothesis table applies each detection to the 16 active entries in one cycle
 #. at the end of an occasion, the descent controller reports, descends or frees each entry, and the
    child-beam scheduler writes the next occasion's beam list for the beam-control clock domain
 
-The sizing parameter is ``LANES`` (N), the number of power lanes. We plan for 8, and 4 to 8 are
-accepted. A beat is accepted every 8/N cycles, so a profile takes 256/N cycles (32 at N = 8). The
-workload run of the testbench prints ``FIGURE profile_cycles C``, the mean cycles per accepted profile
-over a sustained run with the source always valid and both sinks always ready, and ``FIGURE lanes N``.
-The throughput target holds when N is 4 to 8 and C x N is at most 256.
+The sizing parameter is ``LANES`` (N), the number of power lanes, and we build with N = 4. A beat stays
+8/N cycles in the input register, so a profile takes 256/N cycles, which is 64 at N = 4. The workload
+run of the testbench prints ``FIGURE profile_cycles C``, the mean cycles per accepted profile over a
+sustained run with the source always valid and both sinks always ready, and ``FIGURE lanes N``. The
+throughput target holds when C x N is at most 256, and at N = 4 the run gives 64.00 and 4, which is
+at the limit.
+
+Four lanes were chosen from a trial synthesis at four and at eight lanes, recorded in *Run S1: trial
+synthesis and the number of lanes*. At synthesis eight lanes gave 66,967 cells and four gave 58,609,
+about 80,000 and 70,000 once placed. Flops dominate the count, and the report buffer, the two hypothesis sets and
+the bank registers do not scale with the lanes. Four is the legal value nearest the planned 50,000
+placed cells, and it still meets the throughput target. The RTL still builds with eight lanes.
 
 Units and pipeline
 ------------------
@@ -52,50 +59,67 @@ Ingress and configuration          ``prof_ingress``, ``cfg_regs``               
 Power lanes and banks              ``power_lane`` (N), ``bank_ctrl``, 16 ``sram_256x64``        core
 Noise floor                        ``noise_floor``                                              core
 Peak search                        ``peak_search``                                              core
-Hypothesis table                   ``hyp_table``, 2 ``sram_256x64`` (records A and B)           core
-Occasion boundary and descent      ``descent_ctrl``                                             core
+Hypothesis table                   ``hyp_table``, 16 ``hyp_entry``, 2 ``sram_256x64``           core
+                                   (records A and B)
+Occasion boundary and descent      ``descent_ctrl``, ``hyp_boundary``                           core
 Child-beam scheduler               ``child_sched``, ``sram_64x28``, 2 ``sram_64x64_2clk``       core, beam
 Beam commands                      ``beam_cmd``                                                 beam
 Reports                            ``report_unit``                                              core
 =================================  ===========================================================  ============
 
 The units from the hypothesis table onwards are grouped under ``refine_core``, which the top
-instantiates once next to the front-end units and the four reset synchronizers.
+instantiates once next to the front-end units and the four reset synchronizers. ``hyp_boundary`` holds
+the boundary outcome of one entry. It is used once in every entry for the in-place update and once in
+the descent controller for the scan.
 
 Ingress and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stream is registered in flops beside the west pins, and ``prof_tready`` comes from a flop too. The
-beat kind in ``prof_tuser[1:0]`` steers each beat. A kind-1 beat opens a profile and carries its slot,
-repetition flags, context, level, beam and parent. The ingress counts beats from there, and the last
-beat gives ``root`` and ``occasion_end``. A kind-2 beat is a configuration packet for ``cfg_regs``.
+The stream is registered in flops beside the west pins, and ``prof_tready`` comes from a flop too. It
+is a registered prediction for the beat that will sit in the input register in the next cycle, so no beat
+is taken without a place. The beat kind in ``prof_tuser[1:0]`` steers each beat. A kind-1 beat
+opens a profile and carries its slot, repetition flags, context, level, beam and parent. The ingress
+counts beats from there, and the 32nd beat is the last one and gives ``root`` and ``occasion_end``.
+``prof_tlast`` is only looked at outside a profile, where stray kind-0 beats are discarded and a last
+beat with ``occasion_end`` still ends the occasion. A kind-1 beat inside a profile restarts the profile,
+and kind-3 beats are not counted. A kind-2 beat is a configuration packet for ``cfg_regs``.
 
-The ingress pushes one occasion start, with its context, to the hypothesis table for each occasion, at
-the first kind-1 beat after the previous ``occasion_end`` or after a reset. The starts queue in order in
-a buffer of at least four. If that buffer is full, the ingress stalls rather than lose a start. An
-occasion made only of the discarded remainder of a profile after a core reset gets its start, with
-context 0, at its ``occasion_end``.
+``cfg_regs`` stores ``WINDOW_LOG2`` and ``miss_limit`` already clamped (3 to 8, and 0 read as 1). The
+reserved bit ``TABLE_CTRL[8]`` (``merge_parent``) is tied to 0 and not stored in this revision. A
+codebook packet that was accepted and still waits in the input register is kept through a core reset
+and written after it.
 
-Three holds keep the pipeline consistent:
+The ingress pushes one occasion start, with its context, for each occasion, at the first kind-1 beat
+after the previous ``occasion_end`` or after a reset. The start is held in one register in the ingress
+and then queued in the hypothesis table, which keeps four. An occasion made only of the discarded
+remainder of a profile after a core reset gets its start, with context 0, at its ``occasion_end``. For
+each profile that is searched or that ends an occasion, the ingress also pushes a job into the
+four-entry job queue of the peak search.
 
-- the first beat of a profile whose slot is still being searched is held, so a slot is never
-  overwritten while it is read
-- a configuration packet is held until every earlier profile has left the peak search and the back end
-  is idle (no buffered event or occasion start, no boundary and no scheduler pass), so each profile is
-  processed under one register set and a codebook write never meets a scheduler read
+The holds on the input are:
+
+- the first beat of a profile is held while its slot is busy, while the job queue is full, or while its
+  occasion start must be pushed and the previous start is still waiting for the table
+- a configuration beat is held as described under `Configuration hold`_
 - a profile with ``first_rep`` = 0 for a slot whose started bit is clear is accepted and dropped, and
   counted for the occasion's last report
 
-The register set contains the reserved bit ``TABLE_CTRL[8]`` (``merge_parent``) for the later merge
-rule. In this revision it is tied to 0 and not stored.
+A slot is busy from the first beat of its last-repetition profile until the search read of its beat 31
+is granted. A first beat held on a busy slot goes in the cycle after the release. This keeps the
+accumulation and the search of one slot apart, while the search of one slot and the accumulation of
+another always proceed together.
 
 Power lanes and banks
 ~~~~~~~~~~~~~~~~~~~~~
 
 A lane squares the four signed 12-bit fields of a bin in two pipeline stages and sums them to a 25-bit
-power. It then adds the power to the stored 32-bit bin, saturating, in one stage. The first repetition
-writes without reading. At N = 8 each lane takes one bin of the beat in every cycle. At N = 4 each lane
-takes two bins of the beat, over two cycles.
+power, which goes unregistered to a collect register in the bank channel. Each field is split into a
+signed high half and an unsigned low half, and the first stage forms the three 6-bit products. At N = 8
+each lane takes one bin of every beat. At N = 4 lane ``l`` takes bin ``l`` in the first cycle of the
+beat and bin ``l + 4`` in the second, and the beat leaves the input register in its second cycle.
+
+The accumulation is done in ``bank_ctrl`` a beat at a time, with one saturating 32-bit adder per bin in
+each channel (eight per channel). The first repetition writes the power without reading.
 
 A bank word holds two bins, so a slot is 128 words and a beat is four words. Word ``w`` (0 to 127) of
 slot ``s`` is stored as follows:
@@ -105,52 +129,143 @@ slot ``s`` is stored as follows:
 
 Every beat therefore lands in one bank group of four banks, and the 16 banks hold 32 slots of 8 words
 each. The groups are the columns of the bank array and the word position ``w mod 4`` is its row, so
-lane pair ``j`` (bins ``2j`` and ``2j + 1``) always writes row ``j``.
+bins ``2j`` and ``2j + 1`` of every beat are always added and written in row ``j``.
 
 For example, beat 13 of slot 3 holds bins 104 to 111. It goes to group 13 mod 4 = 1 (banks 4 to 7) at
 address 8 x 3 + 13 / 4 = 27, with bins 104 and 105 in bank 4 and bins 110 and 111 in bank 7.
 
-Three streams of accesses share the banks. They are the read and the write of the read-modify-write
-and the search read of a finished slot. The read of beat ``k`` and its write-back ``D`` cycles later
-use groups ``k mod 4`` and ``(k + D) mod 4``. When ``D`` is not a multiple of four, the read and write
-of a cycle always use different groups, and the search read is aligned to one of the two groups left
-free. At full rate all three advance one group per cycle, so the rule holds with no arbitration and no
-stall.
+The pipeline of beat ``k`` of slot ``s`` is counted from cycle ``i``, in which the beat leaves the input
+register.
 
-The schedule for N < 8 and for input bubbles must obey this rule:
+=======  ========================================  ==================================================
+Cycle    Lanes                                     Banks and noise floor
+=======  ========================================  ==================================================
+i        bins taken from the input register        read of group ``k mod 4`` decided
+i + 1    half products registered                  group read at address ``8 x s + k / 4``, skipped
+                                                   for a first repetition
+i + 2    polarization sums registered              read data leaves the macro
+i + 3    powers in the collect registers           read data registered, saturating add
+i + 4                                              group written
+i + 5                                              noise floor forms half sums of the written bins
+i + 6                                              noise floor adds them to the running sum
+i + 7                                              after beat 31, partial products of ``M x F``
+i + 8                                              after beat 31, threshold queued for the search
+=======  ========================================  ==================================================
 
-- in a cycle, the read-modify-write read, the read-modify-write write and the search read use three
-  different bank groups
-- when a bubble or the slower lane rate would put the search read on the group of a read or a write,
-  the search read waits a cycle, never the profile data
+Bank schedule
+~~~~~~~~~~~~~
 
-The ingress hold on a slot under search keeps the search and the accumulation of one slot apart. The
-search of one slot and the accumulation of another therefore always proceed together.
+Three streams of accesses share the banks, which have a single port each: the read and the write of the
+accumulation and the search read of a finished slot. They must use three different groups in every
+cycle. At N = 8 and full rate the read of beat ``k`` and the write of beat ``k - 3`` fall in the same
+cycle, so the read uses group ``k mod 4`` and the write group ``(k + 1) mod 4``, and the search has two
+groups left.
+
+The search reads a slot's 32 beats in order, one a cycle, and the next pass follows with no gap. A
+search read of beat ``j`` is granted for the next cycle only if group ``j mod 4`` is used neither by
+the beat now leaving the input register (its read) nor by the beat in the add stage (its write).
+Otherwise the search read waits a cycle. Profile data never waits, so there is no arbitration on the
+accumulation side and no stall.
+
+The tables give the accesses at the banks, counting cycles from the one in which beat 0 of the
+accumulated profile leaves the input register. A0 to A31 are the beats of the accumulated profile, S0
+to S31 those of the slot under search, and the group follows each beat in parentheses. At N = 8, once the search has found a free group it keeps step with the
+accumulation and does not wait again:
+
+=====  ==============  ==============  ==============
+Cycle  Read            Write           Search read
+=====  ==============  ==============  ==============
+11     A10 (2)         A7 (3)          S0 (0)
+12     A11 (3)         A8 (0)          S1 (1)
+13     A12 (0)         A9 (1)          S2 (2)
+14     A13 (1)         A10 (2)         S3 (3)
+15     A14 (2)         A11 (3)         S4 (0)
+=====  ==============  ==============  ==============
+
+When a pass starts on a busy group, or a gap in the input moves the accumulation by a cycle, the search
+read waits. In this example at N = 8, the pass starts in cycle 9 on group 0, which A8 is reading, and
+beat 12 arrives a cycle late:
+
+=====  ==============  ==============  ==============
+Cycle  Read            Write           Search read
+=====  ==============  ==============  ==============
+9      A8 (0)          A5 (1)          S0 waits
+10     A9 (1)          A6 (2)          S0 (0)
+11     A10 (2)         A7 (3)          S1 (1)
+12     A11 (3)         A8 (0)          S2 (2)
+13     (gap)           A9 (1)          S3 (3)
+14     A12 (0)         A10 (2)         S4 waits
+15     A13 (1)         A11 (3)         S4 (0)
+16     A14 (2)         (gap)           S5 (1)
+17     A15 (3)         A12 (0)         S6 (2)
+=====  ==============  ==============  ==============
+
+At N = 4 a beat leaves every other cycle, so the banks see a read in one cycle and a write in the next,
+and exactly one group is busy in every cycle. The search then runs in step with the accumulation and
+waits about every other cycle:
+
+=====  ==============  ==============  ==============
+Cycle  Read            Write           Search read
+=====  ==============  ==============  ==============
+11     A5 (1)                          S0 (0)
+12                     A4 (0)          S1 (1)
+13     A6 (2)                          S2 waits
+14                     A5 (1)          S2 (2)
+15     A7 (3)                          S3 waits
+16                     A6 (2)          S3 (3)
+17     A8 (0)                          S4 waits
+=====  ==============  ==============  ==============
+
+The busy group changes every cycle at N = 4, so a search read never waits twice in a row and a pass
+takes at most 64 cycles, the length of a profile. In the workload run a pass took about 59 cycles,
+since first repetitions have no read. At N = 8 a search read waits at most two cycles in a row, at the
+start of a pass or after a gap.
 
 Noise floor
 ~~~~~~~~~~~
 
-``noise_floor`` sums the 256 bins of the last repetition as they are written, in 40 bits, and forms the
-threshold from the mean and ``THRESH_FACTOR`` as given in the interface. The search pass of a slot
-begins only once its threshold is ready.
+``noise_floor`` sums the 256 bins of the last repetition as they are written, in two half sums and then
+into a 40-bit running sum. After beat 31 it scales the mean by ``THRESH_FACTOR`` in two partial
+products and queues the threshold as given in the interface. The search pass of a slot begins once its
+threshold is queued and the previous pass has issued its last read.
 
 Peak search
 ~~~~~~~~~~~
 
-``peak_search`` reads a finished slot back at one beat (eight bins) a cycle and keeps the largest bin
-above the threshold in each cyclic-shift window, the lowest bin winning a tie. The compare tree over
-eight 32-bit values takes two to three pipeline stages. A window is at least eight bins (one beat), so
-the search gives at most one detection a cycle, and a profile at most 32. A detection carries
-preamble, timing advance, beam, parent beam, level and power. The search stalls while the hypothesis
-table does not take its detection.
+``peak_search`` reads a finished slot back at one beat (eight bins) a granted read and keeps the
+largest bin above the threshold in each cyclic-shift window, the lowest bin winning a tie. A window is
+at least eight bins (one beat), so the search gives at most one detection a cycle, and a profile at
+most 32. A detection carries preamble, timing advance, beam, parent beam, level and power. The end of
+an occasion travels as an event too, behind the detections of its last profile.
+
+=======  ============================================================================
+Cycle    Search pipeline
+=======  ============================================================================
+g        read of beat ``j`` granted
+g + 1    bank read
+g + 2    read data leaves the macro
+g + 3    read data registered
+g + 4    first compare level of the eight bins
+g + 5    second compare level, with the compare against the threshold beside it
+g + 6    third compare level
+g + 7    merge into the window maximum
+g + 8    event register
+=======  ============================================================================
+
+From the event register the events go through a queue of 11 places (ten entries and the output
+register) to the hypothesis table. A read that closes a window reserves a place when it is granted,
+and the place returns when its event leaves the queue or when the window gives no detection. A read is
+only issued while fewer than 11 places are reserved. The round trip from grant to the return of a
+place is about ten cycles, so 11 places keep one read a cycle going when every window detects. When the
+table stops taking events, the search stops issuing reads and no event in flight is lost.
 
 Hypothesis table and loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The active set of 16 entries sits in flops. A detection is first registered inside ``hyp_table``, so
-the loop starts and ends at flops. In the next cycle it is compared with all 16 entries in parallel,
-one entry is chosen, and that entry is updated or allocated at the end of the same cycle. The
-detection one cycle later sees the result. The match and update rules are those of the interface.
+The active set of 16 entries sits in flops. A detection is first registered inside ``hyp_table`` and
+compared with all 16 entries while it is registered. In the next cycle the lowest match, or with no
+match the lowest free entry, is picked from flops and updated at the end of that cycle. The detection
+one cycle later sees the result. The match and update rules are those of the interface.
 
 =====================  =====  ======================================================
 Entry field            Bits   Note
@@ -159,8 +274,6 @@ valid                  1
 preamble               6
 level                  2
 timing advance         8
-TA lower bound         8      ``max(0, TA - TA_WINDOW)``, kept so the window test is two compares
-TA upper bound         8      ``min(255, TA + TA_WINDOW)``
 best beam              7
 parent beam            7
 power                  32
@@ -170,56 +283,102 @@ miss count             3
 
 We close the loop in one cycle by restructuring it:
 
-- the timing-advance bounds are stored with the entry, so no subtraction sits in the loop
-- the 16 matches and the 16 power compares run in parallel
-- the lowest matching entry, or with no match the lowest free entry, comes from a one-hot priority tree
+- the TA bounds ``max(0, TA - TA_WINDOW)`` and ``min(255, TA + TA_WINDOW)`` are formed from the
+  detection, and the TA and preamble compares are made in the detection's register stage
+- the entry that the previous detection changed is compared again in the loop through a registered
+  correction
+- the next free entry is found a cycle ahead
+- the priority runs in groups of four, and the one-hot match select is registered
+- power, beam and TA are written a cycle late and read through a bypass
+- the reset is kept out of the loop's update enable
 - each entry flop takes its enable through a hold mux on D
 
 No timing exception covers the loop. We keep clock gates off the entry flops because a gate's enable
 setup and its early clock would cost about 175 ps inside the loop. The entry flops may be LVT or SLVT.
 
-The 512 records hold 16 entries for each of the 32 occasion contexts, in the two record macros. Every
-stored record has zero power and zero hit count, because an entry with a hit at its level either
-descends or is reported at the boundary. A record therefore needs only valid, preamble, level, TA, best
-beam, parent and miss count, and the TA bounds are rebuilt when it is loaded.
+The TA bounds are not stored in the entries. A write of ``TA_WINDOW`` therefore takes effect at the
+next detection, and there are no stored bounds to rebuild.
 
-The stored bounds depend on ``TA_WINDOW``. A write of ``TA_WINDOW`` must therefore rebuild the bounds of
-the active set before the next detection is applied. The configuration packet already waits until the
-back end is idle, so there is time for it.
+Records and shadow set
+~~~~~~~~~~~~~~~~~~~~~~
+
+The two record macros hold 16 entries for each of the 32 occasion contexts. Entry ``2k`` goes to
+records A and entry ``2k + 1`` to records B, both at address ``8 x context + k``, so a table is eight
+words in each macro. Every stored record has zero power and zero hit count, because an entry with a hit
+at its level either descends or is reported at the boundary. A record therefore keeps only bits
+[33:0] of the word:
+
+=======  =============
+Bits     Field
+=======  =============
+[0]      valid
+[6:1]    preamble
+[8:7]    level
+[16:9]   timing advance
+[23:17]  best beam
+[30:24]  parent beam
+[33:31]  miss count
+=======  =============
+
+Each context has a valid bit in a flop, cleared by a core reset. An invalid context loads as an empty
+table without reading the macros, so old records are never loaded after a reset.
 
 A second set of 16 entries, the shadow set, is loaded from the records for the next occasion's context
-while the current occasion finishes. At the boundary the two sets swap in one cycle, and the old set is
-written back from the shadow. This is what lets the first detection of an occasion meet a complete
-table at no cost in throughput. Four rules keep the exchange correct:
+while the current occasion finishes. A load takes 9 cycles (eight reads of both macros), or 1 cycle
+for a context with no records. At the boundary the two sets swap in one cycle, and the old set is then
+scanned and written back from the shadow. This lets the first detection of an occasion meet a complete
+table at no cost in throughput. The shadow set keeps the power of every entry (512 flops), because the
+boundary's reports are made from it.
 
-- the context of an occasion is known only from its first profile, so the load starts from the queue
-  of occasion starts, and the table holds off detections (the search waits) until the table of their
-  occasion is in place
-- when two consecutive occasions have the same context, the updated active set is kept and no records
-  are swapped in
-- a load is ordered after a pending write-back of the same context
-- each context has a valid bit in a flop, cleared by a core reset, and an invalid context loads as an
-  empty table without reading the macros, so old records are never loaded after a reset
+The context of an occasion is known only from its first profile, so the table loads from the queue of
+occasion starts. Detections are taken only while the context at the head of that queue is the active
+one, so the search waits until the table of its occasion is in place. At a boundary the table does one
+of two things:
+
+- when the next occasion's context is known, differs from the active one and is loaded in the shadow
+  set, the sets swap, and the old set is scanned for reports and the list and written back
+- when the next context is the same or not yet known, every entry takes its boundary outcome in place
+  in one cycle, and a copy goes to the shadow set for the scan, with no record write
+
+A table kept in place because the next context was not yet known is swapped out when an occasion with
+another context starts, and only then written back. The shadow set serves one job at a time, and a
+load begins only after the previous write-back has finished, so a load of a context is always ordered
+after its pending write-back.
 
 Occasion boundary and descent
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The boundary runs when the search of the profile marked ``occasion_end`` has finished. When that profile
-was dropped or discarded, the boundary runs at once in its place, because every occasion must still end
-with one ``rpt_tlast`` beat. ``descent_ctrl`` takes the 16 entries in index order. An entry with a hit
-at the narrow level is reported and freed. An entry with a hit at the wide or medium level descends. Its
-level rises by one, its best beam becomes its parent, and power, hit count and miss count clear. An
-entry without a hit counts a miss and is freed at ``miss_limit``. Otherwise it is kept, and at the
-medium and narrow levels its parent's children are listed again, so that its beams are measured in the
-next occasion.
+The boundary runs when the end event of an occasion reaches the table, after the search of the profile
+marked ``occasion_end``. When that profile was dropped or discarded, the ingress still queues its end,
+which reaches the table as an event alone, because every occasion must still end with one
+``rpt_tlast`` beat. ``descent_ctrl`` takes the 16 entries in index order from the shadow set. An entry
+with a hit at the narrow level is reported and freed. An entry with a hit at the wide or medium level
+descends. Its level rises by one, its best beam becomes its parent, and power, hit count and miss count
+clear. An entry without a hit counts a miss and is freed at ``miss_limit``. Otherwise it is kept, and at
+the medium and narrow levels its parent's children are listed again, so that its beams are measured in
+the next occasion.
 
 An entry that has descended has no hit at its new level, and only the parent comparison applies to it.
 Its best beam is still an index of the level above until its first hit, which is why the neighbour test
 must not be used before then. For example, an entry that descends from wide beam 2 has parent 2, and a
 medium detection on beam 3 whose parent is wide beam 0 must not join it.
 
-The occasion index counts boundaries from the core reset. The boundary waits while the report buffer
-lacks room for all of its reports or while both beam-list buffers are waiting on the beam side.
+The boundary takes these cycles when nothing has to wait:
+
+=====================================================  ===========================
+Step                                                   Cycles
+=====================================================  ===========================
+``ev_ready`` low after the end event                   2
+swap or in-place update of the active set              1
+scan of the old set, with reports and record writes    16
+gap before the scheduler pass                          1
+scheduler pass for P listed parents                    4P + 3 (67 for 16)
+list handed to the beam side, from the end event       about 87 (16 parents)
+=====================================================  ===========================
+
+The scan waits until the report buffer has room for all of its reports, and, if it lists a parent,
+until the scheduler has finished the previous pass. The next boundary waits until the shadow set is
+free. The occasion index counts boundaries from the core reset.
 
 Child-beam scheduler and beam commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -227,22 +386,45 @@ Child-beam scheduler and beam commands
 For each parent that the boundary lists, ``child_sched`` reads the four children from the codebook and
 writes four commands into one of the two beam-list buffers, alternating between them. A wide parent
 ``b`` is at codebook address ``b`` and a medium parent ``b`` at ``32 + b``. A 64-bit mask of listed
-codebook addresses, cleared at each boundary, keeps a parent from being listed twice when several
-entries share it. At most 16 parents are listed, so a list is at most 64 commands and fits the 64 words
-of a buffer.
+codebook addresses in ``descent_ctrl``, cleared at each boundary, keeps a parent from being listed twice
+when several entries share it. At most 16 parents are listed, so a list is at most 64 commands and fits
+the 64 words of a buffer. A pass first waits until its buffer is free, which is how a boundary waits
+when both buffers are still with the beam side.
 
-A finished list is handed to ``beam_cmd`` with a toggle that is synchronized into the beam domain, and
-the acknowledge comes back the same way. The list length and buffer index travel beside the toggle as
-qualified data. ``beam_cmd`` copies them when the toggle arrives, reads the buffer on ``beam_clk`` and
-sends one command a transfer, marking the first and last command of the list.
+Each buffer has its own pair of toggles, a request from the core side and a done from the beam side,
+each through a three-flop ``sync_bit``. Both sides alternate between the buffers, so the buffer index
+is implied. The index of the list's last command (6 bits per buffer) travels beside the request as
+qualified data and stays stable until the done toggle comes back. ``beam_cmd`` copies it when the
+request arrives, reads the buffer on ``beam_clk`` and sends one command a cycle, marking the first and
+last command of the list. A full list of 64 commands takes 64 cycles of ``beam_clk`` (205 ns), which
+fits within an occasion of four profiles (256 ns at N = 4).
 
 Reports
 ~~~~~~~
 
-``report_unit`` queues reports in a 16-entry buffer and sends each as a single beat. A boundary gives at
-most 16 detection reports (one per entry), or one status report when it has none, and the last beat of
-the boundary carries ``rpt_tlast`` with the drop counts. When the buffer lacks room, the boundary waits,
-the table stops taking detections, and the ingress stalls in turn.
+``report_unit`` queues reports in a 16-entry buffer (about 1,600 flops) and sends each as a single
+beat. A boundary gives at most 16 detection reports (one per entry), or one status report when it has
+none, and the last beat of the boundary carries ``rpt_tlast`` with the drop counts. When the buffer
+lacks room, the scan waits. The next occasion's detections are still applied, but its boundary waits
+for the shadow set, so the search and then the ingress stall in turn.
+
+Configuration hold
+~~~~~~~~~~~~~~~~~~
+
+Every profile must be processed under one register set, so a configuration packet waits for the
+pipeline to drain. The ingress holds the beat until all of these are true:
+
+- the banks, the noise floor and the peak search are idle, with no job, threshold or event left
+- two cycles have passed since the last event went to the table, so that ``back_idle`` has seen it
+- ``back_idle`` is 1
+- no occasion start waits in the ingress register
+
+``back_idle`` is 1 when the table holds no detection or end event in its register, no boundary scan is
+running or waiting, and no scheduler pass runs. It ignores the occasion starts queued in the table and
+the table loads. The start of the occasion in progress stays queued until its boundary, so a packet sent
+between two profiles of one occasion would otherwise wait for a boundary that waits for the profiles
+behind the packet. A packet keeps ``prof_tready`` low for at least two cycles. Because a codebook write
+only happens with no scheduler pass running, it cannot meet a scheduler read.
 
 Memories
 --------
@@ -342,8 +524,9 @@ register set and the occasion index, and keeps the codebook. The correlators wer
 in mid-profile, so the ingress discards kind-0 beats until the next kind-1 beat. It never discards a
 configuration packet, and an ``occasion_end`` on a discarded last beat still runs a boundary. On the
 beam side ``beam_cmd`` completes the command in flight, abandons the rest of its list and any waiting
-list, and starts nothing until the core side has left reset. Because the list length and buffer index
-were copied when the toggle arrived, a core reset cannot change them under the command in flight, and
+list, and starts nothing until the core side has left reset. Because the index of the list's last
+command was copied when the request toggle arrived, a core reset cannot change it under the command in
+flight, and
 ``bcmd_valid`` never falls without a transfer while the beam side is out of reset.
 
 A beam reset alone clears the beam side, and ``bcmd_valid`` falls at once. The core side sees the reset
@@ -379,11 +562,11 @@ reset alone gives the same sum with the two domains exchanged in the first three
      -
      - 5
      - 5.0
-   * - Cleared core toggle through the beam side's three-flop synchronizer and its edge register
+   * - Cleared request toggles through the beam side's three-flop synchronizers and their edge register
      - 4
      -
      - 12.8
-   * - Cleared beam acknowledge through the core side's synchronizer and its edge register
+   * - Cleared done toggles through the core side's synchronizers and their edge register
      -
      - 4
      - 4.0
@@ -421,16 +604,16 @@ inside the macro, which has no timing arc between its write and read clocks.
    * - Crossing
      - Direction
      - Scheme
-   * - List toggle
+   * - Request toggle, one for each beam-list buffer
      - core to beam
      - three-flop ``sync_bit``
-   * - Acknowledge toggle
+   * - Done toggle, one for each beam-list buffer
      - beam to core
      - three-flop ``sync_bit``
-   * - List length and buffer index
+   * - Index of the last command, 6 bits for each buffer
      - core to beam
-     - qualified data, stable from before the toggle flips until the acknowledge returns, copied by
-       ``beam_cmd`` when the toggle arrives
+     - qualified data, stable from before the request toggle flips until the done toggle returns,
+       copied by ``beam_cmd`` when the request arrives
    * - Beam-list buffers
      - core to beam
      - two-clock macro, written on ``core_clk`` and read on ``beam_clk`` only after the toggle for that
@@ -440,7 +623,7 @@ inside the macro, which has no timing arc between its write and read clocks.
      - ``reset_sync``, asynchronous assertion and three-flop release
 
 The qualified data has a wide margin. The toggle needs at least two ``beam_clk`` edges after its first
-synchronizer stage before ``beam_cmd`` acts on it, so the length and index have at least 6.4 ns to
+synchronizer stage before ``beam_cmd`` acts on it, so the last-command index has at least 6.4 ns to
 settle at the copy flops, against a bound of 1.0 ns.
 
 Floorplan
@@ -459,14 +642,16 @@ Banks and records                          18 x 16.72 x 42.00                   
 Codebook                                   14.63 x 6.00                                  88 um2
 Beam lists                                 2 x 8.36 x 28.00                              468 um2
 Macro area                                                                               13,196 um2
-Synthesized cell area (trial synthesis)                                                  about 5,000 um2
-Core area at 56%                           (13,196 + 5,000) / 0.56                       about 32,500 um2
-Core at 1.4:1, long edges west and east    sqrt(32,500 / 1.4) by 1.4 x that              152 x 213 um
-Cells beside the macros                    5,000 / (32,500 - 13,196)                     about 26%
+Synthesized cell area at four lanes                                                      about 7,400 um2
+Core area at 56%                           (7,400 + 13,196) / 0.56 = 36,779              about 36,800 um2
+Core at 1.4:1, long edges west and east    sqrt(36,800 / 1.4) = 162.1 by 1.4 x 162.1     162 x 227 um
+Cells beside the macros                    7,400 / (36,800 - 13,196)                     about 31%
 =========================================  ============================================  ===============
 
-The cell area is taken again from each synthesis, and the floorplan reports the utilization and the
-cell share beside the macros. Scan flops, the clock tree and repair buffers are added after this point.
+The cell area is the 7,422 um2 of the four-lane trial synthesis in *Run S1: trial synthesis and the
+number of lanes*, and the floorplan takes it again from each synthesis. The floorplan reports the
+utilization and the cell share beside the macros. Scan flops, the clock tree and repair buffers are
+added after this point.
 
 Bands and channels
 ~~~~~~~~~~~~~~~~~~
@@ -489,7 +674,7 @@ Bands and channels
 In the sketch each ``[B>`` is a bank with its pins on the east edge and each ``<B]`` one with its pins
 on the west edge.
 
-The 16 banks form four rows (lane pairs 0 to 3, row 0 in the south) by four columns (bank groups 0 to
+The 16 banks form four rows (bin pairs 0 to 3 of a beat, row 0 in the south) by four columns (bank groups 0 to
 3). Within a column the macros abut vertically. Columns 0 and 2 are mirrored (MY), so their pins face
 east, while columns 1 and 3 keep R0 with their pins facing west. Each pair of columns therefore faces a
 shared channel. The array is 4 x 16.72 + 2 x 14 + 3 x 2 = 101 um wide (four columns, two channels, and
@@ -499,10 +684,10 @@ The channel holds the accumulate adders, read and write registers and hold buffe
 beside it. Only one group is written in a cycle, so the two banks of a row in one channel share their
 write-data register. The channel's placeable area is about (14 - 2 x 2) x 170 = 1,700 um2.
 
-Across the core the bands add up to 12 + 101 + 39 = 152 um, and in height the north band takes
-213 - 170 = 43 um above the array. The record macros cannot go in the north band, since with their
-halos they need 42 + 2 x 2 = 46 um. They are stacked in the north of the east band, which is wide
-enough for a record macro and its halos (20.7 um) with the hypothesis table beside it.
+Across the core the bands add up to 12 + 101 + 49 = 162 um, and in height the north band takes
+227 - 170 = 57 um above the array. The record macros are stacked in the north of the east band, next to
+the hypothesis table that reads and writes them. The band is wide enough for a record macro and its
+halos (20.7 um) with the table beside it.
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +697,7 @@ enough for a record macro and its halos (20.7 um) with the hypothesis table besi
      - Contents
      - Density
    * - West
-     - 12 x 213
+     - 12 x 227
      - ingress registers at the pins, power lanes level with their rows
      - reported at floorplan and placement
    * - Channels A and B
@@ -520,15 +705,15 @@ enough for a record macro and its halos (20.7 um) with the hypothesis table besi
      - accumulate adders, read and write registers, hold buffers of eight banks
      - about 30% at synthesis, below 55% after repair
    * - North
-     - 101 x 43
+     - 101 x 57
      - scheduler, codebook, beam-list macros, ``beam_cmd`` and the beam domain under the ``bcmd_*`` pins
      - reported at floorplan and placement
    * - East, north part
-     - 39 wide
+     - 49 wide
      - records A and B stacked, hypothesis table against them
      - table region held to about 60% so that the later merge rule's cells fit
    * - East, south part
-     - 39 wide
+     - 49 wide
      - noise floor, peak search, report unit
      - reported at floorplan and placement
 
@@ -564,9 +749,9 @@ Pins
      - 36
      - M5, M7
 
-The west pins run in data-flow order, with the bins of lane pair ``j`` beside row ``j``. Spread over
-the 170 um of the array on two layers, they come every 0.8 um on each layer, which is 17 tracks of M4
-or 12 of M6. Signals route on M1 to M7.
+The west pins run in data-flow order, with bins ``2j`` and ``2j + 1`` of every beat beside row ``j``.
+Spread over the 170 um of the array on two layers, they come every 0.8 um on each layer, which is 17
+tracks of M4 or 12 of M6. Signals route on M1 to M7.
 
 Power grid
 ----------
@@ -631,7 +816,7 @@ Timing budgets
      -
    * - Crossings
      - ``set_max_delay`` 1.0 ns, no hold check
-     - toggles, reset synchronizers, list length and buffer index
+     - toggles, reset synchronizers, last-command indexes
 
 Port budgets are taken against the mean clock arrival at the port registers.
 

@@ -28,7 +28,7 @@ export PLATFORM_DIR NETLIST SDC_FUNC SDC_SHIFT
 export LIB_SLOW LIB_TYPICAL LIB_FAST TECH_LEF SC_LEFS MACRO_LEFS
 export CORE_UTILIZATION CORE_ASPECT SIGNAL_LAYERS
 
-.PHONY: all flow synth floorplan pdn place cts route final early early-synth signoff ci clean FORCE
+.PHONY: all flow synth floorplan pdn global_place place cts route final early early-synth signoff ci clean FORCE
 
 all: flow
 flow: final
@@ -55,7 +55,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.sha
 # netlist) and writes its own under $(FLOW_DIR). The stage scripts read the
 # functional SDC with scan_en and test_mode left free, so that repair also
 # fixes hold on the shift paths.
-STAGES := 1_floorplan 2_pdn 3_place 4_cts 5_route 6_final
+STAGES := 1_floorplan 2_pdn 3_1_global_place 3_place 4_cts 5_route 6_final
 STAGE_SCRIPTS := $(foreach stage,$(STAGES),flow/scripts/$(stage).tcl)
 SHARED_SCRIPTS = $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard flow/scripts/*.tcl)))
 
@@ -72,13 +72,15 @@ endef
 
 $(eval $(call stage_rules,1_floorplan,$(NETLIST)))
 $(eval $(call stage_rules,2_pdn,$(FLOW_DIR)/1_floorplan.odb))
-$(eval $(call stage_rules,3_place,$(FLOW_DIR)/2_pdn.odb))
+$(eval $(call stage_rules,3_1_global_place,$(FLOW_DIR)/2_pdn.odb))
+$(eval $(call stage_rules,3_place,$(FLOW_DIR)/3_1_global_place.odb))
 $(eval $(call stage_rules,4_cts,$(FLOW_DIR)/3_place.odb))
 $(eval $(call stage_rules,5_route,$(FLOW_DIR)/4_cts.odb))
 $(eval $(call stage_rules,6_final,$(FLOW_DIR)/5_route.odb))
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
+global_place: $(FLOW_DIR)/3_1_global_place.odb
 place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
@@ -94,9 +96,13 @@ early: $(FLOW_DIR)/3_place.odb
 signoff: $(FLOW_DIR)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(THREADS)
 
-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci -j $(THREADS)
-	$(MAKE) early
+# Continuous integration: the RTL checks, the flow through global placement,
+# the early sign-off run on that database and the project's own checks
+ci: $(FLOW_DIR)/3_1_global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_1_global_place.odb --out $(BUILD)/signoff_early_ci -j $(THREADS)
+	BUILD_DIR=$(FLOW_DIR) PLACED_ODB=$(FLOW_DIR)/3_1_global_place.odb openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl
+	scripts/check_reset_x.sh rtl $(BUILD)/reset_x
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

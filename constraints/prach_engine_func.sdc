@@ -1,8 +1,10 @@
 # prach_engine functional mode (times in ps, loads in fF)
 
 # The physical stages run with SDC_FREE_TEST_INPUTS=1 in the environment,
-# which leaves scan_en and test_mode unset, so that repair also sees the shift
-# paths and fixes their hold. Sign-off never sets it and holds both low.
+# which leaves scan_en unset, so that repair also sees the shift paths and
+# fixes their hold. test_mode stays low there too: with it free, the reset
+# bypass joins the reset pins to the handshake outputs through a 1 ns bound,
+# which no placement can meet. Sign-off never sets it and holds both low.
 set test_inputs_held [expr {![info exists ::env(SDC_FREE_TEST_INPUTS)] || !$::env(SDC_FREE_TEST_INPUTS)}]
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
@@ -21,10 +23,10 @@ if {$tree_built} {
 }
 
 # Mode
+# Reset synchronizers in use, and scan shift off
+set_case_analysis 0 [get_ports test_mode]
 if {$test_inputs_held} {
-  # Scan shift off and reset synchronizers in use
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
 
 # On-chip variation
@@ -84,11 +86,9 @@ set_output_delay {*}$beam_outside -max 350 [get_ports {scan_out[15]}]
 set_output_delay {*}$beam_outside -min 0 [get_ports {scan_out[15]}]
 
 # Static test inputs
-if {$test_inputs_held} {
-  set test_inputs [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core_outside -max 350 $test_inputs
-  set_input_delay {*}$core_outside -min 0 $test_inputs
-}
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max 350 $test_inputs
+set_input_delay {*}$core_outside -min 0 $test_inputs
 
 # Resets
 set reset_inputs [get_ports {core_rst_n beam_rst_n}]

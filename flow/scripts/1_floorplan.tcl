@@ -126,20 +126,28 @@ if {$codebook_y + $codebook_height + $macro_halo > $core_yh} {
 
 # Density regions
 #
-# The placer fills a partial blockage up to its max density times the global
+# The global placer fills a partial blockage up to its max density times the
 # target of 0.6. At 80% the bank channels start near 48%, which leaves repair
 # room under their 55% limit. At 90% the hypothesis table region starts near
 # 54% and stays near 60% after repair, so that the later merge rule's cells
 # fit without moving others.
-set channel_yl $array_yl
-set channel_yh $array_yh
+#
+# The blockages are made soft through odb, because the detailed placer takes
+# any other blockage as a hard one, and create_blockage drops -soft when
+# -max_density is given.
+proc density_region {rect percent} {
+  lassign $rect xl yl xh yh
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $xl] [dbu $yl] [dbu $xh] [dbu $yh]]
+  $blockage setMaxDensity $percent
+  $blockage setSoft
+}
+
 foreach {left right} {0 1 2 3} {
   set channel_xl [expr {[lindex $column_x $left] + $bank_width + $macro_halo}]
   set channel_xh [expr {[lindex $column_x $right] - $macro_halo}]
-  create_blockage -region [list $channel_xl $channel_yl $channel_xh $channel_yh] -max_density 80
+  density_region [list $channel_xl $array_yl $channel_xh $array_yh] 80
 }
-set hyp_region [list [expr {$array_xh + $macro_halo}] [expr {$records_yl - $macro_halo}] [expr {$record_x - $macro_halo}] $core_yh]
-create_blockage -region $hyp_region -max_density 90
+density_region [list [expr {$array_xh + $macro_halo}] [expr {$records_yl - $macro_halo}] [expr {$record_x - $macro_halo}] $core_yh] 90
 
 # Pins
 #

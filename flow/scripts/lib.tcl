@@ -1,16 +1,16 @@
 # Shared settings and procedures of the prach_engine flow
 
-set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "prach_engine"}]
+set design $::env(DESIGN)
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
-set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
-set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set platform_dir $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
 
 # Routing layers
 #
 # Signals may use M1 to M7, but M1 is left to pin access in global routing.
-lassign [split $::env(SIGNAL_LAYERS) -] signal_lowest_layer signal_top_layer
+set signal_top_layer [lindex [split $::env(SIGNAL_LAYERS) -] end]
 set signal_bottom_layer M2
 set clock_bottom_layer M4
 

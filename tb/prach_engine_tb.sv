@@ -871,6 +871,20 @@ module prach_engine_tb;
     list = observed_list_of(occasion, 4);
     if (list == null || list.commands.size() != 8)
       fail("medium detection next to a wide index merged before the first hit");
+
+    // The last entry of a full table descends in place, then is kept over one miss. The two rounds differ
+    // by one idle cycle between the occasions, so that the boundaries fall on both cycle parities.
+    for (int gap = 0; gap < 2; gap++) begin
+      send_probe(6 + gap, 15, 0);
+      send_profile(make_profile(take_slot(), 1, 1, 6 + gap, LEVEL_WIDE, 5, 0, 60, 1, '{make_user(2, 9, 83)}));
+      occasion = model.occasion_index + 1;
+      send_profile(make_profile(take_slot(), 1, 1, 6 + gap, LEVEL_WIDE, 5, 0, 60, 1, nobody), 300 + gap);
+      drain();
+      expect_scene(model.entries_in_use(6 + gap) == 1 && model.tables[6 + gap][15].level == LEVEL_MEDIUM &&
+                   model.tables[6 + gap][15].misses == 1, "the wide user did not descend from the last entry");
+      list = observed_list_of(occasion, 6 + gap);
+      if (list == null || list.commands.size() != 4) fail("entry 15 was not kept at the medium level over a miss");
+    end
   endtask
 
   // Occasion boundaries
@@ -977,6 +991,52 @@ module prach_engine_tb;
     foreach (observed_detections[i])
       if (observed_detections[i][7:2] == 4 && observed_detections[i][63:32] == 32'hffff_ffff) saturated++;
     if (saturated != 1) fail("saturated bin was not reported at 2**32 - 1");
+
+    // sixteen detections on each of sixteen entries, one more than a hit count holds
+    send_register(REG_WINDOW_LOG2, 64'h4);
+    window_width = 16;
+    observed_detections.delete();
+    for (int p = 0; p < 16; p++) begin
+      users.delete();
+      for (int w = 0; w < 16; w++) users.push_back(make_user(w, 5, 60, 700 + 20 * p));
+      send_profile(make_profile(take_slot(), 1, 1, 9, LEVEL_NARROW, 60, 15, 0, p == 15, users));
+    end
+    drain();
+    saturated = 0;
+    foreach (observed_detections[i]) saturated += (observed_detections[i][84:80] == 9);
+    if (saturated != 16) fail($sformatf("%0d of 16 entries with 16 detections each were reported", saturated));
+    send_register(REG_WINDOW_LOG2, 64'h5);
+    window_width = 32;
+
+    // A profile for the slot still being searched follows right behind it. The low five bits of the first
+    // profile's root name an idle slot, because the root field of a last beat overlaps the slot field.
+    for (int trial = 0; trial < 6; trial++) begin
+      int slot;
+      slot = take_slot();
+      send_profile(make_profile(slot, 1, 1, 3, LEVEL_NARROW, 44, 11, (slot + 16) % 32, 0,
+                                '{make_user(0, trial, 44), make_user(7, 31 - trial, 44)}));
+      send_profile(make_profile(slot, 1, 1, 3, LEVEL_NARROW, 44, 11, 48, trial == 5, '{make_user(3, 6, 44, 1500)}));
+    end
+    drain();
+
+    // prof_tlast on an inner beat neither ends the profile nor brings its tags into use
+    begin
+      profile item;
+      item = make_profile(take_slot(), 1, 1, 12, LEVEL_WIDE, 1, 0, 44, 1, '{make_user(2, 7, 20)});
+      for (int k = 0; k < BEATS; k++) begin
+        logic [31:0] user;
+        bit inner;
+        inner = (k == 1 || k == 9 || k == 30);
+        user = item.beat_user(k);
+        if (inner) begin
+          user = rng.next();
+          user[1:0] = KIND_BODY;
+          user[8] = 1'b1;
+        end
+        push_beat(item.beat_data(k), user, inner || k == BEATS - 1, 0);
+      end
+    end
+    drain();
   endtask
 
   // Configuration
@@ -1371,6 +1431,19 @@ module prach_engine_tb;
       if (prof_tvalid && !prof_tready) stalled++;
     end
     expect_scene(stalled > 2000, "waiting beam lists did not stall the profile stream");
+    command_ready_percent = 100;
+    drain();
+
+    // Two lists wait on the beam side and a third for a buffer. A boundary without a list is not held.
+    command_ready_percent = 0;
+    for (int occasion = 0; occasion < 3; occasion++)
+      send_profile(make_profile(take_slot(), 1, 1, 27 + occasion, LEVEL_WIDE, 2 + occasion, 0, 9, 1,
+                                '{make_user(1, 4, 16 * (2 + occasion) + 5)}));
+    send_profile(make_profile(take_slot(), 1, 1, 30, LEVEL_WIDE, 6, 0, 9, 1, nobody));
+    wait_source_empty();
+    for (int cycle = 0; cycle < 3000 && expected_reports.size() != 0; cycle++) @(posedge core_clk);
+    expect_scene(lists_owed() && expected_lists.size() == 3, "the three lists are not all waiting");
+    if (expected_reports.size() != 0) fail("a boundary without a list waited for the beam side");
     command_ready_percent = 100;
     drain();
 

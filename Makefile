@@ -53,8 +53,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.sha
 # Physical stages
 # Each stage reads the database of the one before (the floorplan reads the
 # netlist) and writes its own under $(FLOW_DIR). The stage scripts read the
-# functional SDC with scan_en and test_mode left free, so that repair also
-# fixes hold on the shift paths.
+# functional SDC with scan_en and test_mode held low.
 STAGES := 1_floorplan 2_pdn 3_1_global_place 3_place 4_cts 5_route 6_final
 STAGE_SCRIPTS := $(foreach stage,$(STAGES),flow/scripts/$(stage).tcl)
 SHARED_SCRIPTS = $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard flow/scripts/*.tcl)))
@@ -65,7 +64,7 @@ $(FLOW_DIR)/$(1).sha: $(2) FORCE
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
 	mkdir -p $(FLOW_DIR)/logs
-	BUILD_DIR=$(FLOW_DIR) SDC_FREE_TEST_INPUTS=1 \
+	BUILD_DIR=$(FLOW_DIR) \
 	  openroad -no_init -exit -threads $(THREADS) flow/scripts/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log
 	test -f $$@
 endef

@@ -1,10 +1,10 @@
 # prach_engine functional mode (times in ps, loads in fF)
 
-# The physical stages run with SDC_FREE_TEST_INPUTS=1 in the environment,
-# which leaves scan_en unset, so that repair also sees the shift paths and
-# fixes their hold. test_mode stays low there too: with it free, the reset
-# bypass joins the reset pins to the handshake outputs through a 1 ns bound,
-# which no placement can meet. Sign-off never sets it and holds both low.
+# A stage may set SDC_FREE_TEST_INPUTS=1 to leave scan_en unset, so that hold
+# repair also sees the shift paths. Placement holds it low: left free, its
+# fanout of 10,000 scan enables sits in 1 ns setup paths. test_mode stays low
+# in every case, because with it free the reset bypass joins the reset pins
+# to the handshake outputs under a 1 ns bound that no placement can meet.
 set test_inputs_held [expr {![info exists ::env(SDC_FREE_TEST_INPUTS)] || !$::env(SDC_FREE_TEST_INPUTS)}]
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 

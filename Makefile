@@ -100,7 +100,7 @@ signoff: $(FLOW_DIR)/6_final.odb
 ci: $(FLOW_DIR)/3_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_1_global_place.odb --out $(BUILD)/signoff_early_ci -j $(THREADS)
-	BUILD_DIR=$(FLOW_DIR) PLACED_ODB=$(FLOW_DIR)/3_1_global_place.odb openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl
+	BUILD_DIR=$(FLOW_DIR) PLACED_ODB=$(FLOW_DIR)/3_1_global_place.odb GLOBAL_PLACEMENT=1 openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl
 	scripts/check_reset_x.sh rtl $(BUILD)/reset_x
 
 clean:

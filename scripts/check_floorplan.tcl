@@ -161,8 +161,24 @@ set halo_boxes [lmap inst $macro_list {
   lassign [box_um $block [$inst getBBox]] xl yl xh yh
   list [expr {$xl - $halo}] [expr {$yl - $halo}] [expr {$xh + $halo}] [expr {$yh + $halo}]
 }]
+# Rows carry the keep-out. Cells are judged only once they are legalized, since
+# global placement still overlaps the halos before detailed placement.
+set rows_inside 0
+foreach row [$block getRows] {
+  set box [box_um $block [$row getBBox]]
+  foreach keep_out $halo_boxes {
+    if {[overlap $box $keep_out] > 1e-9} {
+      incr rows_inside
+      break
+    }
+  }
+}
+if {$rows_inside > 0} {
+  lappend bad "$rows_inside rows inside macro halos"
+}
+set legalized [expr {![info exists ::env(GLOBAL_PLACEMENT)] || !$::env(GLOBAL_PLACEMENT)}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+  if {!$legalized || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
     continue
   }
   set box [box_um $block [$inst getBBox]]

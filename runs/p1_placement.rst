@@ -55,3 +55,8 @@ PARTIAL with lock, placement (taps), exceptions, constrained and sdc passing.
 Not checked in P1: hold (no clock tree), the shift mode's timing, routing, IR drop and the eastward
 M6 search routes, which need the later stages. The remaining six setup misses are left to the stages
 after the clock tree.
+
+A clean rebuild in CI of the flow as committed with this record (``bash .ci/run`` on a fresh clone, 34 minutes
+at eight threads) held ``scan_en`` low from the start and gave the hypothesis loop +285 ps at global
+placement, against +310 ps in P1. Its global placement WNS of -2,371 ps comes before any repair and is
+not comparable with the repaired figure above.

@@ -4,7 +4,7 @@ Design review of the PRACH beam-refinement engine
 The plan was reviewed before design work by working concrete cases through it and recomputing its
 budgets. Rows DR1 to DR15 are the faults found in the plan, and rows R2-1 to R2-6 come from a second
 review of the port and register behaviour. Rows RTL-1 and RTL-2 were found while the RTL was
-written, and RTL-3 in the first clock tree run. Each fix is now part of the specification or the interface. No requirement was eased.
+written, RTL-3 in the first clock tree run, and RTL-4 and RTL-5 in the sign-off run of R1. Each fix is now part of the specification or the interface. No requirement was eased.
 
 Bench runs are named by their ``+test`` name. Placement and routing runs are recorded in ``runs/``.
 
@@ -196,3 +196,17 @@ Bench runs are named by their ``+test`` name. Placement and routing runs are rec
      - The push, its word and its last flag are registered before the slots. A report leaves one cycle
        later, and ``free`` counts the push in flight, so a scan never starts without room.
      - every bench run (report contents and order), flow run R1 (slot enables off the critical list)
+   * - RTL-4
+     - minor
+     - The ingress phase flop drives the 48-bit bin selects of all four lanes, 192 mux selects spread
+       over the lane band, and set the worst setup path at SS (-18.4 ps, run R1 sign-off).
+     - One copy of the phase flop for each lane, with a keep attribute so that synthesis does not
+       merge them. Port behaviour is unchanged.
+     - trace comparison of every bench run against the RTL before it (all ten identical), flow run R2
+   * - RTL-5
+     - minor
+     - ``rpt_tready`` reached the report count through an adder and a subtractor in series (-17.1 ps at
+       SS, run R1 sign-off), against its 550 ps input budget.
+     - The count computes both next values from its registers, and ``rpt_tready`` only selects between
+       them. Port behaviour is unchanged.
+     - trace comparison as for RTL-4, flow run R2

@@ -23,6 +23,12 @@ hierarchy -check -top $top
 techmap -map $::env(CLOCK_GATE_MAP)
 hierarchy -top $top
 
+# Register copies
+# Registers declared with a keep attribute are copies made for fan-out, and
+# synthesis would merge them back into one flop. Their cells keep it too.
+yosys proc
+yosys setattr -set keep 1 a:keep %ci1 t:\$*dff* %i
+
 # Generic synthesis
 # Adders are left to ABC rather than mapped to FAx1 cells, and carries use a
 # Kogge-Stone tree, to keep the 32-bit accumulate and the compares of the
@@ -67,7 +73,6 @@ abc {*}$liberty {*}$dont_use -constr $constraints -D $period \
   -script "+strash;dch;map,-B,0.9,-D,$period;topo;stime,-c;buffer,-c;upsize,-c,-D,$period;dnsize,-c,-D,$period"
 
 # Netlist cleanup
-splitnets -ports
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(SYNTH_TIEHI) -locell {*}$::env(SYNTH_TIELO)
 insbuf -buf {*}$::env(SYNTH_BUFFER)

@@ -68,6 +68,7 @@ module prach_engine #(
   logic [383:0] beat_data;
   logic         lane_valid;
   logic         lane_phase;
+  logic [LANES-1:0] lane_select;
   logic         rmw_valid;
   logic [4:0]   rmw_slot;
   logic [4:0]   rmw_beat;
@@ -109,6 +110,7 @@ module prach_engine #(
     .beat_data       (beat_data),
     .lane_valid      (lane_valid),
     .lane_phase      (lane_phase),
+    .lane_select     (lane_select),
     .rmw_valid       (rmw_valid),
     .rmw_slot        (rmw_slot),
     .rmw_beat        (rmw_beat),
@@ -179,7 +181,7 @@ module prach_engine #(
       .clk           (core_clk),
       .scan_en       (scan_en),
       .beat          (beat_data),
-      .phase         (lane_phase),
+      .phase         (lane_select[l]),
       .stage1_enable (lane_valid),
       .stage2_enable (lane_stage2_enable),
       .power         (lane_power[25*l +: 25])

@@ -20,6 +20,7 @@ module prof_ingress #(
   output logic [383:0] beat_data,
   output logic         lane_valid,
   output logic         lane_phase,
+  output logic [LANES-1:0] lane_select,
 
   output logic         rmw_valid,
   output logic [4:0]   rmw_slot,
@@ -403,6 +404,24 @@ module prof_ingress #(
       blocked_q <= block_next;
       drop_q <= drop_next;
     end
+  end
+
+  // Copies of the phase, one for each lane's bin select, because one flop
+  // driving the 48-bit selects of every lane missed setup at SS. Each is a
+  // register of its own with a keep attribute, so that synthesis does not
+  // merge them.
+  for (genvar l = 0; l < LANES; l++) begin : g_phase_copy
+    (* keep *) logic phase_copy;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        phase_copy <= 1'b0;
+      end else begin
+        phase_copy <= next_phase & (PHASES > 1);
+      end
+    end
+
+    assign lane_select[l] = phase_copy;
   end
 
 endmodule

@@ -39,6 +39,8 @@ module report_unit (
   logic [3:0]             write_pointer;
   logic [3:0]             read_pointer;
   logic [4:0]             count;
+  logic [4:0]             count_kept;
+  logic [4:0]             count_taken;
   logic                   load_out;
 
   assign push_word = {status, preamble, ta, beam, parent, power, occasion, occasion_context, dropped_detections, dropped_profiles};
@@ -96,9 +98,13 @@ module report_unit (
       if (load_out) begin
         read_pointer <= read_pointer + 4'd1;
       end
-      count <= count + {4'd0, push_q} - {4'd0, load_out};
+      count <= load_out ? count_taken : count_kept;
     end
   end
+
+  // rpt_tready comes late, so it only selects between the two counts.
+  assign count_kept = count + {4'd0, push_q};
+  assign count_taken = count_kept - 5'd1;
 
   assign free = 5'd16 - count - {4'd0, push_q};
 

@@ -11,10 +11,17 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "M7"
 
+# Macro power for the drop analysis: 3 mW per 256x64, 1.5 mW per 64x64 and
+# 1 mW for the 64x28. The analysis adds these figures to the power of the
+# macros' own Liberty views, which already carry 1.345 pJ for each clock edge
+# and 0.129 mW of leakage. With its clock running at 1.0 GHz, a 256x64 draws
+# 2.82 mW from its view, so 0.2 mW is added to reach 3 mW. The 64x64, with
+# its read clock at 312.5 MHz and its write clock at 1.0 GHz, and the 64x28,
+# at 1.0 GHz, draw more from their views than the estimate, so nothing is added.
 [power]
-macro_mw.fakeram_256x64 = 3.0
-macro_mw.fakeregfile_64x64 = 1.5
-macro_mw.fakeram7_64x28 = 1.0
+macro_mw.fakeram_256x64 = 0.2
+macro_mw.fakeregfile_64x64 = 0.0
+macro_mw.fakeram7_64x28 = 0.0
 
 [timing]
 max_delay_ns = 1.0
@@ -100,3 +107,15 @@ max = 8
 figure = "profile_cycles_x_lanes"
 value = "bench_profile_cycles * bench_lanes"
 max = 256
+
+# outline at RTL freeze: 56% starting utilization of the frozen netlist,
+# a 163.296 x 228.96 um core inside a 167.616 x 233.28 um die
+[[goal]]
+figure = "die_area_um2"
+max = 39102
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.35
+max = 1.45

@@ -26,7 +26,7 @@ export SYNTH_CLOCK_PS SYNTH_LIBS SYNTH_DFF_LIB SYNTH_DRIVER SYNTH_LOAD_FF
 export SYNTH_TIEHI SYNTH_TIELO SYNTH_BUFFER SYNTH_DONT_USE
 export PLATFORM_DIR NETLIST SDC_FUNC SDC_SHIFT
 export LIB_SLOW LIB_TYPICAL LIB_FAST TECH_LEF SC_LEFS MACRO_LEFS
-export CORE_UTILIZATION CORE_ASPECT SIGNAL_LAYERS
+export CORE_WIDTH CORE_HEIGHT SIGNAL_LAYERS
 
 .PHONY: all flow synth floorplan pdn global_place place cts grt route final early early-synth signoff checks ci clean FORCE
 
@@ -49,19 +49,6 @@ $(NETLIST): $(SYNTH_DIR)/synth.sha
 	mkdir -p $(SYNTH_DIR)/reports
 	yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
 	cat $(SYNTH_DIR)/reports/synth_area.txt
-
-# Synthesis netlist with bus ports
-# Synthesis splits the bus ports into bits, and the sign-off command runs the
-# bench on this netlist, whose ports are joined into buses again.
-SYNTH_PORTS_NETLIST := $(SYNTH_DIR)/$(DESIGN)_ports.v
-export SYNTH_PORTS_NETLIST
-
-$(SYNTH_DIR)/ports.sha: $(NETLIST) FORCE
-	@flow/stamp.sh $@ "$$(openroad -version)" $(NETLIST) flow/scripts/synth_ports.tcl flow/scripts/bus_ports.tcl flow/scripts/write_netlist.tcl
-
-$(SYNTH_PORTS_NETLIST): $(SYNTH_DIR)/ports.sha
-	openroad -no_init -exit flow/scripts/synth_ports.tcl > $(SYNTH_DIR)/ports.log 2>&1
-	test -s $@
 
 # Physical stages
 # Each stage reads the database of the one before (the floorplan reads the
@@ -90,7 +77,7 @@ $(eval $(call stage_rules,3_place,$(FLOW_DIR)/3_1_global_place.odb))
 $(eval $(call stage_rules,4_cts,$(FLOW_DIR)/3_place.odb,flow/scripts/clock_lib.tcl))
 $(eval $(call stage_rules,5_1_grt,$(FLOW_DIR)/4_cts.odb,flow/scripts/clock_lib.tcl flow/scripts/port_registers.tcl))
 $(eval $(call stage_rules,5_route,$(FLOW_DIR)/5_1_grt.odb,flow/scripts/clock_lib.tcl))
-$(eval $(call stage_rules,6_final,$(FLOW_DIR)/5_route.odb,flow/scripts/clock_lib.tcl flow/scripts/port_registers.tcl flow/scripts/bus_ports.tcl flow/scripts/final_db.tcl flow/scripts/write_netlist.tcl flow/scripts/routed_image.tcl))
+$(eval $(call stage_rules,6_final,$(FLOW_DIR)/5_route.odb,flow/scripts/clock_lib.tcl flow/scripts/port_registers.tcl flow/scripts/final_db.tcl flow/scripts/routed_image.tcl))
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -114,7 +101,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 CHECKS_DIR := $(BUILD)/checks
 SCAN_SHIFT_DIR := $(BUILD)/scan_shift
 
-signoff: $(FLOW_DIR)/6_final.odb $(SYNTH_PORTS_NETLIST)
+signoff: $(FLOW_DIR)/6_final.odb $(NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) --record -j $(THREADS) || status=$$?; \
 	$(MAKE) checks || status=1; \
@@ -132,13 +119,33 @@ checks: $(FLOW_DIR)/6_final.odb
 	for log in floorplan routed reset_x scan_shift; do echo "== $$log"; tail -n 25 $(CHECKS_DIR)/$$log.log; done; \
 	exit $$status
 
-# Continuous integration: the RTL checks, the flow through global placement,
-# the early sign-off run on that database and the project's own checks
-ci: $(FLOW_DIR)/3_1_global_place.odb
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
+# Continuous integration
+# The RTL checks need no layout, so they run beside synthesis and placement:
+# the flow with 10 threads and the checks with 4, within the machine's 15
+# cores. Both parts always finish, and ci fails if either fails.
+CI_FLOW_THREADS ?= 10
+CI_CHECK_THREADS ?= 4
+
+.PHONY: ci-checks ci-flow ci-flow-checks
+
+ci:
+	$(MAKE) -j2 -k --output-sync=target ci-checks ci-flow
+
+# The bench, coverage and mutants, and the four-state reset simulation
+ci-checks:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(CI_CHECK_THREADS)
+	scripts/check_reset_x.sh rtl $(BUILD)/reset_x
+
+# The flow through global placement, the early sign-off run on that database
+# and the floorplan and scan targets
+ci-flow:
+	$(MAKE) THREADS=$(CI_FLOW_THREADS) ci-flow-checks
+
+ci-flow-checks: $(FLOW_DIR)/3_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_1_global_place.odb --out $(BUILD)/signoff_early_ci -j $(THREADS)
 	BUILD_DIR=$(FLOW_DIR) PLACED_ODB=$(FLOW_DIR)/3_1_global_place.odb GLOBAL_PLACEMENT=1 openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl
-	scripts/check_reset_x.sh rtl $(BUILD)/reset_x
+
+include flow/views.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

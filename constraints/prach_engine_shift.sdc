@@ -68,6 +68,12 @@ set reset_inputs [get_ports {core_rst_n beam_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
+# The tester holds both resets deasserted while it shifts, so the paths from
+# the reset pins through the bypass to the output ports never carry an edge
+# in this mode. The scan shift bench drives them so and fails if either is
+# low during a shift.
+set_false_path -from $reset_inputs -to [all_outputs]
+
 # Clock domain crossings
 # No chain crosses between the domains, and the functional crossings keep
 # their 1 ns bound without a hold check.

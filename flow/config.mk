@@ -44,8 +44,9 @@ SC_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
 # Floorplan
-CORE_UTILIZATION := 0.56
-CORE_ASPECT := 1.4
+# Outline of RTL freeze: 56% starting utilization of the frozen netlist
+CORE_WIDTH := 163.296
+CORE_HEIGHT := 228.96
 
 # Routing
 SIGNAL_LAYERS := M1-M7

@@ -9,11 +9,12 @@ read_sdc $::env(SDC_FUNC)
 
 # Core size
 #
-# Utilization counts cells and macros over the core, as initialize_floorplan
-# does. Height and width land on multiples of 2.16 um and 0.432 um, where the
-# 0.27 um rows, the 0.054 um sites and the M4 and M5 tracks all meet.
-set utilization $::env(CORE_UTILIZATION)
-set aspect $::env(CORE_ASPECT)
+# The outline was fixed at RTL freeze (56% of the frozen netlist's cells and
+# macros), so a new synthesis does not move it. Height and width are
+# multiples of 2.16 um and 0.432 um, where the 0.27 um rows, the 0.054 um
+# sites and the M4 and M5 tracks all meet.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin 2.16
 set cell_area 0.0
 set macro_area 0.0
@@ -24,10 +25,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + [inst_area $inst]}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {0.432 * round(sqrt($core_area / $aspect) / 0.432)}]
-set core_height [expr {2.16 * round($core_area / $core_width / 2.16)}]
-puts [format "Core %.3f x %.3f um for %.0f um2 of cells and %.0f um2 of macros" $core_width $core_height $cell_area $macro_area]
+puts [format "Core %.3f x %.3f um, starting utilization %.1f%% (%.0f um2 of cells and %.0f um2 of macros)" \
+  $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  $cell_area $macro_area]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
@@ -173,6 +173,23 @@ for {set chain 7} {$chain < 16} {incr chain} {
   lappend south_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 place_pin_row $south_pins south [expr {$core_xl + 4}] [expr {$core_xh - 4}] {M5 M7}
+
+# Tie cells
+# Synthesis leaves one tie cell of each kind for the whole design. Each load
+# gets its own, so that the placer puts it beside that load.
+foreach tie [list $::env(SYNTH_TIEHI) $::env(SYNTH_TIELO)] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1.0 $library/$cell/$port
+}
+
+# The new ties sit on their loads, some of them inside macros, until the
+# global placer moves them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
 
 # Taps and endcaps
 tapcell -distance 25 \

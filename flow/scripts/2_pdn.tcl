@@ -11,16 +11,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 #
-# M1 and M2 rails, M5 and M6 straps at the platform pitch, M7 straps, and M8
-# and M9 straps that are the block's supply pins.
+# M1 and M2 rails, M5 and M6 straps at the platform pitch, M7 straps at the
+# same 5.4 um pitch, and M8 and M9 straps that are the block's supply pins.
+# M8 and M9 carry no signals, so their straps are as wide as the rules allow
+# (2 um) and a VDD and VSS pair comes every 6.48 um, on the 0.08 um tracks.
+# Each rail is fed by bumps 50 um apart, and in run R1's grid (1.6 um straps
+# every 21.6 um) the spread from a bump along M9 and M8 gave most of the
+# drop.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.92 -spacing 1.32 -pitch 6.48 -offset 0.96
+add_pdn_stripe -grid core -layer M9 -width 1.92 -spacing 1.32 -pitch 6.48 -offset 0.96
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

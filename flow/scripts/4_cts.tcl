@@ -23,8 +23,8 @@ puts "Macro clock pins detached: [llength $macro_clocks]"
 # subtree's latency (312 ps at SS in trial CTS-1). Instead each gate is cloned
 # down to a leaf cluster and drives it directly as ICGx4, since an ICGx1
 # output breaks the clock slew limit, and its clock pin is a sink of the tree.
-lassign [split_clock_gates $clock_gate_master $clock_gate_fanout] gates clones
-puts "Clock gates: $gates, $clones clones added, at most $clock_gate_fanout registers each"
+lassign [split_clock_gates $clock_gate_master $clock_gate_fanout $clock_gate_diameter_um] gates clones
+puts "Clock gates: $gates, $clones clones added, at most $clock_gate_fanout registers within $clock_gate_diameter_um um each"
 detailed_placement
 
 # Trees
@@ -37,6 +37,12 @@ clock_tree_synthesis -clk_nets {core_clk beam_clk} -no_insertion_delay -root_buf
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+puts "Before leaf stages:"
+report_clock_balance
+
+add_leaf_stages {core_clk beam_clk} $clock_gate_fanout $clock_gate_diameter_um
+puts "After leaf stages:"
+report_clock_balance
 
 # Macro clocks on the register tree
 #

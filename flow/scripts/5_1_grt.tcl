@@ -23,12 +23,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin $hold_margin_ps -repair_tns 100
+repair_timing -setup -hold -hold_margin $route_hold_margin_ps -repair_tns 100
 
 # Shift-mode hold, as in the tree stage
 read_sdc $::env(SDC_SHIFT)
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $route_hold_margin_ps
 read_sdc $::env(SDC_FUNC)
 
 global_route -start_incremental

@@ -25,11 +25,9 @@ write_sdc $build_dir/6_final.sdc
 
 # Final database
 #
-# The ports take their bus names in sessions of their own, since a timer
-# that has read the SDC knows them by the split names.
+# Written in a session of its own from the routed database, so that the
+# global route of the reports above stays out of it.
 exec openroad -no_init -exit [file dirname [info script]]/final_db.tcl >@ stdout 2>@ stderr
-exec env NETLIST_ODB=$build_dir/6_final.odb NETLIST_OUT=$build_dir/6_final.v \
-  openroad -no_init -exit [file dirname [info script]]/write_netlist.tcl >@ stdout 2>@ stderr
 
 # Layout stream
 #

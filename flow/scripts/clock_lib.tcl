@@ -6,8 +6,13 @@ set clock_buffer BUFx12_ASAP7_75t_R
 set macro_clock_early_ps 40.0
 set macro_clock_reach_um 80.0
 set hold_margin_ps 5
+# Run R1 lost up to 12.5 ps of hold on the profile inputs between the global
+# route estimate and extraction, so the last repair keeps that much in hand.
+set route_hold_margin_ps 15
 set clock_gate_master ICGx4_ASAP7_75t_R
 set clock_gate_fanout 16
+set clock_gate_diameter_um 20.0
+set leaf_buffer_masters {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 
 proc is_macro {inst} {
   return [[$inst getMaster] isBlock]
@@ -296,11 +301,12 @@ proc report_macro_clock_offsets {detached file} {
 
 # Clock gate cloning
 #
-# Each clock gate keeps at most max_fanout registers, split by halving the
-# bounding box of its registers along its longer side, and every gate becomes
-# the given master. A clone takes the same clock, enable and test enable, and
-# sits at the centre of its registers.
-proc split_clock_gates {master_name max_fanout} {
+# Each clock gate keeps at most max_fanout registers within max_diameter
+# (half the perimeter of their bounding box), split by halving the bounding
+# box along its longer side, and every gate becomes the given master. A clone
+# takes the same clock, enable and test enable, and sits at the centre of its
+# registers.
+proc split_clock_gates {master_name max_fanout max_diameter} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set gates {}
@@ -319,7 +325,7 @@ proc split_clock_gates {master_name max_fanout} {
         lappend sinks $iterm
       }
     }
-    set groups [split_by_location $sinks $max_fanout]
+    set groups [split_by_location $sinks $max_fanout $max_diameter]
     set index 0
     foreach group [lrange $groups 1 end] {
       incr index
@@ -357,8 +363,8 @@ proc group_centre {iterms} {
   return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
-proc split_by_location {iterms max_count} {
-  if {[llength $iterms] <= $max_count} {
+proc split_by_location {iterms max_count max_diameter} {
+  if {[llength $iterms] <= 1} {
     return [list $iterms]
   }
   set located {}
@@ -374,12 +380,121 @@ proc split_by_location {iterms max_count} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $max_count && $width + $height <= [dbu $max_diameter]} {
+    return [list $iterms]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lmap item [lsort -integer -index $axis $located] {lindex $item 0}]
-  set groups [expr {int(ceil([llength $iterms] / double($max_count)))}]
+  set groups [expr {max(2, int(ceil([llength $iterms] / double($max_count))))}]
   set half [expr {($groups / 2) * [llength $iterms] / $groups}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $max_count] \
-    [split_by_location [lrange $sorted $half end] $max_count]]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_diameter] \
+    [split_by_location [lrange $sorted $half end] $max_count $max_diameter]]
+}
+
+# Leaf stage for ungated registers
+#
+# A gated register's clock comes through its gate, about one cell delay after
+# the tree's leaf net, while an ungated register hangs on the leaf net itself.
+# The tree builder balances the leaf nets' sinks, so without this stage the
+# gated registers arrive one gate delay late. Each group of ungated registers
+# on a leaf net gets a buffer at its centre, sized so that the buffer and its
+# wire take about as long as the mean gate stage.
+proc clock_gate_stage_delay {} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        set sum [expr {$sum + [arrival $iterm max] - [arrival [$inst findITerm CLK] max]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$sum / max($count, 1)}]
+}
+
+proc leaf_stage_delay {buffer} {
+  set output [[$buffer findITerm Y] getNet]
+  set sum 0.0
+  set count 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set sum [expr {$sum + [arrival $iterm max]}]
+      incr count
+    }
+  }
+  return [expr {$sum / max($count, 1) - [arrival [$buffer findITerm A] max]}]
+}
+
+proc add_leaf_stages {roots max_fanout max_diameter} {
+  global leaf_buffer_masters
+  set block [ord::get_db_block]
+  set target [clock_gate_stage_delay]
+  set start [lsearch $leaf_buffer_masters BUFx4_ASAP7_75t_R]
+  set buffers {}
+  set index 0
+  foreach root $roots {
+    foreach net [tree_nets [$block findNet $root]] {
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_flop [$iterm getInst]]} {
+          lappend sinks $iterm
+        }
+      }
+      if {[llength $sinks] == 0} {
+        continue
+      }
+      foreach group [split_by_location $sinks $max_fanout $max_diameter] {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $leaf_buffer_masters $start]] "leaf_clock_buffer_$index"]
+        set leaf [odb::dbNet_create $block "leaf_clock_$index"]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $leaf
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $leaf
+        }
+        lassign [group_centre $group] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend buffers [list $buffer $start]
+        incr index
+      }
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Two sizing passes, one drive step each, towards the gate stage delay
+  foreach pass {1 2} {
+    set next {}
+    foreach item $buffers {
+      lassign $item buffer size
+      set delay [leaf_stage_delay $buffer]
+      if {$delay < $target - 3.0 && $size > 0} {
+        incr size -1
+      } elseif {$delay > $target + 3.0 && $size < [llength $leaf_buffer_masters] - 1} {
+        incr size
+      }
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $leaf_buffer_masters $size]]
+      lappend next [list $buffer $size]
+    }
+    set buffers $next
+    estimate_parasitics -placement
+  }
+  set error 0.0
+  foreach item $buffers {
+    set error [expr {$error + abs([leaf_stage_delay [lindex $item 0]] - $target)}]
+  }
+  puts [format "Leaf stages: %d buffers for the ungated registers, gate stage %.1f ps, mean error %.1f ps" \
+    [llength $buffers] $target [expr {$error / max([llength $buffers], 1)}]]
 }
 
 # Worst setup slack among the hypothesis entries, the loop of the plan
@@ -392,4 +507,43 @@ proc report_loop_slack {stage} {
   report_checks -path_delay max -from $entries -to $entries -format full_clock_expanded -digits 1 > $report_dir/${stage}_loop.rpt
   set path [lindex [find_timing_paths -from $entries -to $entries -path_delay max] 0]
   puts [format "Hypothesis loop slack (%s, %d entry flops): %.1f ps" $stage [llength $entries] [get_property $path slack]]
+}
+
+# Clock arrival of gated and ungated registers, and the worst clock slew
+proc report_clock_balance {} {
+  set block [ord::get_db_block]
+  set stats [dict create]
+  set worst_slew 0.0
+  set worst_pin ""
+  foreach inst [$block getInsts] {
+    if {![is_flop $inst]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [driver_iterm $net]
+    set kind [expr {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]] ? "gated" : "ungated"}]
+    set source [clock_source $clock]
+    set time [arrival $clock max]
+    set key "$source $kind"
+    if {![dict exists $stats $key]} {
+      dict set stats $key [list 0 0.0 1e9 -1e9]
+    }
+    lassign [dict get $stats $key] count sum low high
+    dict set stats $key [list [incr count] [expr {$sum + $time}] [expr {min($low, $time)}] [expr {max($high, $time)}]]
+    set slew [get_property [sta_pin $clock] slew_max_rise]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [$inst getName]
+    }
+  }
+  foreach key [lsort [dict keys $stats]] {
+    lassign [dict get $stats $key] count sum low high
+    puts [format "Clock arrival at SS, %-18s %6d registers, mean %6.1f ps, from %6.1f to %6.1f ps" \
+      $key $count [expr {$sum / $count}] $low $high]
+  }
+  puts [format "Worst register clock slew at SS: %.1f ps (%s)" $worst_slew $worst_pin]
 }

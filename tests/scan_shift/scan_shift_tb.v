@@ -182,6 +182,23 @@ module scan_shift_tb;
   always @(posedge core_clk) if (shifting) #(SETTLE) check_enables;
   always @(posedge beam_clk) if (shifting) #(SETTLE) check_enables;
 
+  // Resets held deasserted while shifting
+  // The shift mode's timing leaves the reset-to-output paths out on this
+  // condition. +reset_pulse drops core_rst_n for one core cycle, as a bad input.
+  integer reset_low = 0;
+  always @(posedge core_clk or posedge beam_clk)
+    if (shifting && (core_rst_n !== 1'b1 || beam_rst_n !== 1'b1))
+      reset_low = reset_low + 1;
+
+  initial
+    if ($test$plusargs("reset_pulse")) begin
+      wait (shifting);
+      #(20 * CORE_HALF);
+      core_rst_n = 1'b0;
+      #(2 * CORE_HALF);
+      core_rst_n = 1'b1;
+    end
+
   integer chain, index, failures, enable_failures;
   initial begin
     read_description;
@@ -235,6 +252,12 @@ module scan_shift_tb;
     end else begin
       $display("FAIL macro enables: %0d of %0d pins active or unknown, %0d checks", enable_failures, ENABLES,
                enable_checks);
+      failures = failures + 1;
+    end
+    if (reset_low == 0) begin
+      $display("PASS resets deasserted at every shift edge");
+    end else begin
+      $display("FAIL resets asserted at %0d shift edges", reset_low);
       failures = failures + 1;
     end
     if (failures == 0)

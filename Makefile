@@ -74,7 +74,7 @@ $(eval $(call stage_rules,1_floorplan,$(NETLIST)))
 $(eval $(call stage_rules,2_pdn,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call stage_rules,3_1_global_place,$(FLOW_DIR)/2_pdn.odb))
 $(eval $(call stage_rules,3_place,$(FLOW_DIR)/3_1_global_place.odb))
-$(eval $(call stage_rules,4_cts,$(FLOW_DIR)/3_place.odb,flow/scripts/clock_lib.tcl))
+$(eval $(call stage_rules,4_cts,$(FLOW_DIR)/3_place.odb,flow/scripts/clock_lib.tcl flow/scripts/port_registers.tcl))
 $(eval $(call stage_rules,5_1_grt,$(FLOW_DIR)/4_cts.odb,flow/scripts/clock_lib.tcl flow/scripts/port_registers.tcl))
 $(eval $(call stage_rules,5_route,$(FLOW_DIR)/5_1_grt.odb,flow/scripts/clock_lib.tcl))
 $(eval $(call stage_rules,6_final,$(FLOW_DIR)/5_route.odb,flow/scripts/clock_lib.tcl flow/scripts/port_registers.tcl flow/scripts/final_db.tcl flow/scripts/routed_image.tcl))
@@ -146,6 +146,7 @@ ci-flow-checks: $(FLOW_DIR)/3_1_global_place.odb
 	BUILD_DIR=$(FLOW_DIR) PLACED_ODB=$(FLOW_DIR)/3_1_global_place.odb GLOBAL_PLACEMENT=1 openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
 include flow/views.mk
+include flow/eco.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

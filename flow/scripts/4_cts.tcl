@@ -1,6 +1,7 @@
 # Clock trees and post-tree repair of prach_engine
 source [file dirname [info script]]/lib.tcl
 source [file dirname [info script]]/clock_lib.tcl
+source [file dirname [info script]]/port_registers.tcl
 
 load_stage 3_place.odb {slow fast}
 set block [ord::get_db_block]
@@ -43,6 +44,9 @@ report_clock_balance
 add_leaf_stages {core_clk beam_clk} $clock_gate_fanout $clock_gate_diameter_um
 puts "After leaf stages:"
 report_clock_balance
+report_port_register_skew
+align_port_registers 15.0
+report_port_register_skew
 
 # Macro clocks on the register tree
 #

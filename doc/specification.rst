@@ -649,8 +649,10 @@ Cells beside the macros                    7,400 / (36,800 - 13,196)            
 =========================================  ============================================  ===============
 
 The cell area is the 7,422 um2 of the four-lane trial synthesis in *Run S1: trial synthesis and the
-number of lanes*, and the floorplan takes it again from each synthesis. The floorplan reports the
-utilization and the cell share beside the macros. Scan flops, the clock tree and repair buffers are
+number of lanes*. At RTL freeze the frozen netlist gave a core of 163.296 x 228.96 um inside a die
+of 167.616 x 233.28 um, and the floorplan has used that outline ever since, so a later synthesis does
+not move it. The floorplan reports the starting utilization of each netlist (55.9% for the netlist
+of run R2) and the cell share beside the macros. Scan flops, the clock tree and repair buffers are
 added after this point.
 
 Bands and channels
@@ -756,15 +758,60 @@ tracks of M4 or 12 of M6. Signals route on M1 to M7.
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps at the stock pitch, M7 straps, and M8 and M9 straps,
-which are the block's supply pins. The M5 and M6 straps over the macros join the macros' M4 supply
-pins. The M7 pitch over the banks is set from the IR analysis.
+The grid has M1 and M2 rails, M5 and M6 straps at the stock pitch of 5.4 um, M7 straps at the same
+pitch, and M8 and M9 straps, which are the block's supply pins. The M5 and M6 straps over the macros
+join the macros' M4 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of each rail
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um (cell rows)
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - vertical
+     - 0.544 um
+     - 5.4 um
+   * - M8
+     - horizontal
+     - 1.92 um
+     - 6.48 um
+   * - M9
+     - vertical
+     - 1.92 um
+     - 6.48 um
 
 The limit is a static drop of 2% of the supply on each rail. The check runs at the typical corner
-(0.70 V), so that is 14 mV on VDD and 14 mV on VSS. The macros alone draw 58 mW, about 83 mA, and the
-bank array is dense, with 16 x 3 mW over 101 x 170 um giving 2.8 W/mm2. A grid fed over every top strap shows
-almost no drop, so the check feeds each rail at points on M9 on a 50 um pitch, as the SoC's bumps over
-the block will, which is 3 by 4 points over the core.
+(0.70 V), so that is 14 mV on VDD and 14 mV on VSS. The macros draw about 53 mW from their own timing
+views at 1 GHz (2.8 mW for each 256x64, 3.7 mW for each beam list and 2.8 mW for the codebook), and the
+analysis adds 0.2 mW to each 256x64 to reach the 3 mW estimate. The bank array is dense, with 16 x 3 mW
+over 101 x 170 um giving 2.8 W/mm2. A grid fed over every top strap shows almost no drop, so the check
+feeds each rail from the SoC's bumps: a lattice 50 um apart for each rail, the VSS lattice offset by half
+a pitch, which is 3 by 5 bumps of VDD and 3 by 4 of VSS over the core. A bump's 16 um pad lands on the
+M9 straps of its rail under it. ``scripts/bump_sources.tcl`` turns the lattice into the analysis's feed
+points, four along each such strap.
+
+The pitches and widths above come from what-if runs on the routed database of run R1 with its grid
+rebuilt (``scripts/ir_explore``). With R1's grid (1.6 um M8 and M9 straps every 21.6 um, M7 every 10.8 um)
+and the corrected macro power, VDD dropped 4.5%. Taking the resistance of M8 and M9 away left 1.7%, so
+the spread from each bump along the thin top straps gave most of the drop. M8 and M9 carry no signals,
+so their straps are as wide as the rules allow (2 um is the deck's maximum width) and a VDD and VSS
+pair comes every 6.48 um, with the 1 um spacing that wide metal needs. M7 at 5.4 um instead of 10.8 um
+took another 0.2%. The worst drop is then at the west edge, furthest from a VSS bump, and at the
+codebook and the beam lists, which draw 3 to 4 mW through one or two M5 straps each.
 
 Clock tree
 ----------

@@ -1,5 +1,7 @@
 #!/bin/sh
 # Rewrites a stamp only when the digest of its settings and input files changes.
+# Only the files' contents count, in their order, so a build folder can be
+# moved or renamed without rebuilding.
 # Usage: stamp.sh STAMP SETTINGS FILE...
 set -eu
 
@@ -17,7 +19,7 @@ done
 digest=$( {
   printf '%s\n' "$settings"
   for file in "$@"; do
-    printf '%s %s\n' "$file" "$(sha256sum < "$file" | cut -d ' ' -f 1)"
+    sha256sum < "$file" | cut -d ' ' -f 1
   done
 } | sha256sum | cut -d ' ' -f 1)
 

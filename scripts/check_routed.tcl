@@ -7,7 +7,10 @@
 set final_odb [expr {[info exists ::env(FINAL_ODB)] ? $::env(FINAL_ODB) : "build/flow/6_final.odb"}]
 set slvt_limit_pct 32.0
 set loop_slack_min_ps 100.0
-set entry_pattern {*hyp_table.g_entry*.u_entry.*}
+# Registers of the hypothesis loop, as in the flow: every path into them
+set loop_patterns {*hyp_table.g_entry*.u_entry.*_reg *hyp_table.det_*_reg *hyp_table.use_*_reg
+  *hyp_table.took*_reg *hyp_table.first_free_q*_reg *hyp_table.second_free_q*_reg
+  *hyp_table.allocated_q_reg *hyp_table.store_*_reg}
 set failures 0
 
 proc verdict {ok item detail} {
@@ -73,14 +76,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 read_spef $::env(SPEF_SLOW)
 set_propagated_clock [all_clocks]
-set entries [get_cells $entry_pattern]
-if {[llength $entries] == 0} {
-  verdict 0 "loop slack" "no flops match $entry_pattern"
+set registers [get_cells -quiet $loop_patterns]
+if {[llength $registers] == 0} {
+  verdict 0 "loop slack" "no flops match $loop_patterns"
   finish
 }
-set paths [find_timing_paths -from $entries -to $entries -path_delay max]
+set paths [find_timing_paths -to $registers -path_delay max]
 if {[llength $paths] == 0} {
-  verdict 0 "loop slack" "no timed path among the [llength $entries] entry flops"
+  verdict 0 "loop slack" "no timed path into the [llength $registers] loop registers"
   finish
 }
 set path [lindex $paths 0]

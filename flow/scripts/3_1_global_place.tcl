@@ -2,6 +2,7 @@
 source [file dirname [info script]]/lib.tcl
 
 load_stage 2_pdn.odb slow
+reserve_loop_margin
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -159,9 +160,4 @@ write_stage 3_1_global_place
 estimate_parasitics -placement
 report_tns
 report_wns
-set entries [get_cells $hyp_entry_pattern]
-if {[llength $entries] == 0} {
-  utl::error FLW 13 "no hypothesis entry flops match $hyp_entry_pattern"
-}
-puts "Hypothesis loop at global placement ([llength $entries] entry flops):"
-report_checks -path_delay max -from $entries -to $entries -format end -digits 1
+report_loop_slack 3_1_global_place

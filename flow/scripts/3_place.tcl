@@ -2,6 +2,7 @@
 source [file dirname [info script]]/lib.tcl
 
 load_stage 3_1_global_place.odb slow
+reserve_loop_margin
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$signal_top_layer
 set_global_routing_layer_adjustment $signal_bottom_layer-$signal_top_layer 0.25
@@ -31,19 +32,12 @@ write_stage 3_place
 
 # Reports
 estimate_parasitics -placement
+report_loop_slack 3_place
 report_utilization placement
 report_band_density placement
 report_tns
 report_wns
 report_worst_slack -max
-
-set entries [get_cells $hyp_entry_pattern]
-if {[llength $entries] == 0} {
-  utl::error FLW 12 "no hypothesis entry flops match $hyp_entry_pattern"
-}
-report_checks -path_delay max -from $entries -to $entries -format full_clock_expanded -digits 1 > $report_dir/3_place_loop.rpt
-puts "Hypothesis loop ([llength $entries] entry flops):"
-report_checks -path_delay max -from $entries -to $entries -format end -digits 1
 
 # Layout picture
 exec env QT_QPA_PLATFORM=offscreen IMAGE_DB=[file normalize $build_dir/3_place.odb] \

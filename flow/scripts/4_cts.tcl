@@ -45,8 +45,6 @@ add_leaf_stages {core_clk beam_clk} $clock_gate_fanout $clock_gate_diameter_um
 puts "After leaf stages:"
 report_clock_balance
 report_port_register_skew
-align_port_registers 15.0
-report_port_register_skew
 
 # Macro clocks on the register tree
 #
@@ -64,6 +62,7 @@ report_macro_clock_offsets $macro_clocks $report_dir/4_cts_macro_clocks.rpt
 # measures only once the tree exists.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+reserve_loop_margin
 detailed_placement
 estimate_parasitics -placement
 puts "Before repair:"
@@ -85,6 +84,7 @@ read_sdc $::env(SDC_SHIFT)
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin_ps
 read_sdc $::env(SDC_FUNC)
+reserve_loop_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -93,6 +93,7 @@ write_stage 4_cts
 
 # Reports
 estimate_parasitics -placement
+report_loop_slack 4_cts
 report_utilization "clock tree"
 report_clock_skew
 report_clock_latency -clock core_clk > $report_dir/4_cts_latency.rpt
@@ -102,7 +103,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $report_dir/4_cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end -digits 1 > $report_dir/4_cts_hold.rpt
-report_loop_slack 4_cts
 
 exec env QT_QPA_PLATFORM=offscreen IMAGE_DB=[file normalize $build_dir/4_cts.odb] \
   IMAGE_PNG=[file normalize $report_dir/4_cts.png] \

@@ -5,6 +5,7 @@ source [file dirname [info script]]/port_registers.tcl
 
 set ::clock_tree_built 1
 load_stage 4_cts.odb {slow fast}
+reserve_loop_margin
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$clock_top_layer
 set_global_routing_layer_adjustment $signal_bottom_layer-$signal_top_layer 0.25
@@ -30,6 +31,7 @@ read_sdc $::env(SDC_SHIFT)
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $route_hold_margin_ps
 read_sdc $::env(SDC_FUNC)
+reserve_loop_margin
 
 global_route -start_incremental
 detailed_placement
@@ -39,6 +41,7 @@ global_connect
 write_stage 5_1_grt
 
 estimate_parasitics -global_routing
+report_loop_slack 5_1_grt
 puts "Global routing, after repair:"
 report_tns
 report_wns
@@ -46,5 +49,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $report_dir/5_1_grt_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end -digits 1 > $report_dir/5_1_grt_hold.rpt
-report_loop_slack 5_1_grt
 report_port_register_skew

@@ -5,7 +5,6 @@ set clock_top_layer M6
 set clock_buffer BUFx12_ASAP7_75t_R
 set macro_clock_early_ps 40.0
 set macro_clock_reach_um 80.0
-set port_clock_reach_um 80.0
 set hold_margin_ps 5
 # Run R1 lost up to 12.5 ps of hold on the profile inputs between the global
 # route estimate and extraction, so the last repair keeps that much in hand.
@@ -225,9 +224,9 @@ proc hang_macro_clocks {detached early_ps} {
 
 # Tree net within reach whose driver's arrival is nearest the wanted time,
 # with 0.1 ps for each micron of new wire
-proc nearest_tree_net {root buffer wanted {reach_um ""}} {
+proc nearest_tree_net {root buffer wanted} {
   global macro_clock_reach_um
-  set reach [dbu [expr {$reach_um eq "" ? $macro_clock_reach_um : $reach_um}]]
+  set reach [dbu $macro_clock_reach_um]
   set box [$buffer getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -498,17 +497,6 @@ proc add_leaf_stages {roots max_fanout max_diameter} {
     [llength $buffers] $target [expr {$error / max([llength $buffers], 1)}]]
 }
 
-# Worst setup slack among the hypothesis entries, the loop of the plan
-proc report_loop_slack {stage} {
-  global hyp_entry_pattern report_dir
-  set entries [get_cells $hyp_entry_pattern]
-  if {[llength $entries] == 0} {
-    utl::error FLW 22 "no hypothesis entry flops match $hyp_entry_pattern"
-  }
-  report_checks -path_delay max -from $entries -to $entries -format full_clock_expanded -digits 1 > $report_dir/${stage}_loop.rpt
-  set path [lindex [find_timing_paths -from $entries -to $entries -path_delay max] 0]
-  puts [format "Hypothesis loop slack (%s, %d entry flops): %.1f ps" $stage [llength $entries] [get_property $path slack]]
-}
 
 # Clock arrival of gated and ungated registers, and the worst clock slew
 proc report_clock_balance {} {
@@ -547,68 +535,4 @@ proc report_clock_balance {} {
       $key $count [expr {$sum / $count}] $low $high]
   }
   puts [format "Worst register clock slew at SS: %.1f ps (%s)" $worst_slew $worst_pin]
-}
-
-# Port registers near the mean clock arrival
-#
-# The port budgets count from the mean arrival of all registers, so a port
-# register's own offset comes off its budget. The tree leaves some branches
-# far from the mean (the ingress gates near the west pins came out 115 ps
-# late in a trial on run R1's placement). Each clock gate or leaf buffer that
-# clocks port registers and misses the mean by more than the tolerance moves
-# its clock input to the tree net within reach whose arrival brings its
-# registers nearest the mean. A second pass corrects by the measured arrival.
-# The mean is the one that the SDC measures, over every clocked pin.
-proc align_port_registers {tolerance_ps} {
-  global port_clock_reach_um
-  set block [ord::get_db_block]
-  set drivers [dict create]
-  foreach pin [port_register_clock_pins] {
-    set driver [driver_iterm [$pin getNet]]
-    if {$driver eq ""} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {![string match ICG* [[$inst getMaster] getName]] && ![string match leaf_clock_buffer_* [$inst getName]]} {
-      continue
-    }
-    dict lappend drivers [$inst getName] $pin
-  }
-  set means [dict create]
-  foreach source {core_clk beam_clk} {
-    dict set means $source [mean_clock_arrival $source slow]
-  }
-  foreach pass {1 2} {
-    set moved 0
-    dict for {name pins} $drivers {
-      set inst [$block findInst $name]
-      set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
-      set source [clock_source $input]
-      set mean [dict get $means $source]
-      set registers [mean_arrival $pins max]
-      if {abs($registers - $mean) <= $tolerance_ps} {
-        continue
-      }
-      set stage [expr {$registers - [arrival $input max]}]
-      set choice [nearest_tree_net [$block findNet $source] $inst [expr {$mean - $stage}] $port_clock_reach_um]
-      if {$choice ne "" && $choice ne [$input getNet]} {
-        $input disconnect
-        $input connect $choice
-        incr moved
-      }
-    }
-    estimate_parasitics -placement
-    puts "Port register alignment, pass $pass: $moved clock inputs moved"
-  }
-  set worst 0.0
-  dict for {name pins} $drivers {
-    foreach pin $pins {
-      set source [clock_source $pin]
-      set error [expr {[arrival $pin max] - [dict get $means $source]}]
-      if {abs($error) > abs($worst)} {
-        set worst $error
-      }
-    }
-  }
-  puts [format "Port registers after alignment: worst %+.1f ps from the mean at SS" $worst]
 }

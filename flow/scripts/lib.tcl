@@ -17,6 +17,14 @@ set clock_bottom_layer M4
 # Registers of the 16 active hypothesis entries
 set hyp_entry_pattern {*hyp_table.g_entry*.u_entry.*}
 
+# Registers of the hypothesis loop: the sixteen entries and the table's
+# registers of the match and update (the registered comparisons and the
+# detection, the per-entry history, the free entries and the stored fields).
+# Every path into one of them belongs to the loop.
+set hyp_loop_patterns {*hyp_table.g_entry*.u_entry.*_reg *hyp_table.det_*_reg *hyp_table.use_*_reg
+  *hyp_table.took*_reg *hyp_table.first_free_q*_reg *hyp_table.second_free_q*_reg
+  *hyp_table.allocated_q_reg *hyp_table.store_*_reg}
+
 set macro_masters {fakeram_256x64 fakeram7_64x28 fakeregfile_64x64}
 set macro_halo 2.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -311,6 +319,46 @@ proc find_port {name} {
     utl::error FLW 4 "no port $name"
   }
   return $port
+}
+
+proc hyp_loop_registers {} {
+  global hyp_loop_patterns
+  set registers [get_cells -quiet $hyp_loop_patterns]
+  if {[llength $registers] == 0} {
+    utl::error FLW 5 "no hypothesis loop registers match $hyp_loop_patterns"
+  }
+  return $registers
+}
+
+# Loop margin for repair
+#
+# The loop has no exception and must keep 100 ps after routing, while the
+# rest of the design only has to meet the clock. The repair therefore sees
+# the loop registers with more setup uncertainty than the SDC's 30 ps, in
+# the flow only. It replaces the SDC's value on those pins, so it is set
+# again after every read_sdc.
+set loop_margin_ps 120.0
+set core_setup_uncertainty_ps 30.0
+
+proc reserve_loop_margin {} {
+  global loop_margin_ps core_setup_uncertainty_ps
+  set pins {}
+  foreach register [hyp_loop_registers] {
+    lappend pins [get_pins [get_full_name $register]/CLK]
+  }
+  set_clock_uncertainty -setup [expr {$core_setup_uncertainty_ps + $loop_margin_ps}] $pins
+}
+
+# Worst setup slack of the hypothesis loop, against the SDC alone. The SDC
+# is read again, which drops the repair's loop margin.
+proc report_loop_slack {stage} {
+  global report_dir
+  read_sdc $::env(SDC_FUNC)
+  set registers [hyp_loop_registers]
+  report_checks -path_delay max -to $registers -format full_clock_expanded -digits 1 > $report_dir/${stage}_loop.rpt
+  set path [lindex [find_timing_paths -to $registers -path_delay max] 0]
+  puts [format "Hypothesis loop slack (%s, %d registers): %.1f ps, %s to %s" $stage [llength $registers] \
+    [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
 proc write_stage {name} {

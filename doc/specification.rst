@@ -817,9 +817,18 @@ Clock tree
 ----------
 
 The core tree is built on M5 and M6 from a root at the south centre. The beam tree is small and built
-separately. Registers at ports stay within 30 ps of the mean clock arrival. Clock gates drive their
-leaves through a buffer or are ``ICGx4``, because an ``ICGx1`` output breaks the 60 ps clock slew limit
-at 10 fF.
+separately. Registers at ports stay within 30 ps of the mean clock arrival. Clock gates are ``ICGx4``,
+because an ``ICGx1`` output breaks the 60 ps clock slew limit at 10 fF.
+
+Synthesis gives each enable one clock gate, some with hundreds of registers. Before the tree is built,
+each gate is cloned so that a clone drives at most 16 registers within 20 um (half the perimeter of
+their bounding box), and each clone is placed at the centre of its registers. The clones' clock pins
+are sinks of the tree like the registers' own. A gated register therefore sees the tree's leaf net
+plus one gate stage (about 45 ps at SS), and an ungated register would see the leaf net alone. After
+the tree is built, the ungated registers on each leaf net are grouped by the same rule and get a
+buffer of their own, sized from ``BUFx2`` to ``BUFx6f`` so that it takes about as long as the mean gate
+stage. On run R2's tree this moved the ungated registers from 44 ps ahead of the gated ones to 10 ps
+ahead. The hypothesis entry registers stay ungated.
 
 The SRAM clock pins are taken off before the tree is built and hung on an upper level of the register
 tree, so that they arrive about 40 ps ahead of the registers that drive the macro inputs at SS, and
@@ -840,9 +849,10 @@ Timing budgets
    * - Path
      - Budget at SS
      - Note
-   * - Hypothesis loop, entry to entry
+   * - Hypothesis loop, every path into the entries and the table's match and update registers
      - slack at least +130 ps at placement, +100 ps after routing
-     - no exception, about 680 ps of logic and wire at placement
+     - no exception, about 680 ps of logic and wire at placement. Entry to entry alone misses the
+       priority, which runs from the table's registers (run R2 record)
    * - Bank read to read register
      - 240 ps macro, 60 ps wire and setup
      - register beside the macro
@@ -903,7 +913,8 @@ No chain crosses between the clocks, and no chain ends on the first stage of a s
 that the RTL, the netlist and the LEF agree, and the chains are stitched in placement order after
 global placement.
 
-Clock gates are ``ICGx1`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``.
+Clock gates are mapped to ``ICGx1`` cells behind the ``clock_gate`` wrapper, with the test enable on
+``scan_en``, and the clock tree stage makes every gate and clone ``ICGx4`` (see Clock tree).
 Every register group of four bits or more with a shared enable uses one, except the hypothesis entry
 flops.
 

@@ -18,12 +18,18 @@ P2   9697a7d      placement                 -2,059    -27.3       n/a   0       
 C1   9697a7d      clock tree trials         -401      n/a         -127  n/a       n/a  n/a              n/a
 R0   6891a92      detailed route, no fill   -12       -0.023      +4.7  0         0    n/a              9,581 (tree)
 R1   018b7c4      GDS and sign-off (**)     -18.4     -0.195      -7.5  0         0    61,076 (synth)   9,486
+R2   65e8be5      GDS and sign-off (**)     -8.8      -0.048      -1.6  0         0    60,955 (synth)   n/a
+R3   65e8be5      detailed route, stopped   -12.5 (***) -0.202    +11.2 0         n/a  60,955 (synth)   n/a
+L1   0cb5302+     placement, plan form      -13.5     -0.047      n/a   n/a       n/a  58,623 (synth)   n/a
 ===  ===========  ========================  ========  ==========  ====  ========  ===  ===============  =============
 
 (*) S1 and P0 ran on the RTL of the first integration while it was still being edited, so their
 netlists match no single commit.
 
-(**) R1's WNS, TNS and hold are the sign-off command's, on extracted parasitics, and its DRC of 0
+(***) R3's global-route figures include the flow's 120 ps loop margin; the loop itself had +120.2 ps. R3's
+detailed routing was killed when memory ran out.
+
+(**) R1's and R2's WNS, TNS and hold are the sign-off command's, on extracted parasitics, and its DRC of 0
 counts the markers outside the 16 rules that stock blocks break too (43,821 markers lie in those,
 on the 82 windows that the command checked).
 
@@ -38,3 +44,5 @@ Records:
 - *Run C1: clock tree trials*
 - *Runs R0 and R1: first passes through the clock tree and routing*
 - *Project checks seen to fail*
+- *Run L1: the plan form of the hypothesis loop*
+- *Runs R2 and R3: closure of R1's misses*

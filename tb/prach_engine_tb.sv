@@ -16,6 +16,10 @@ module prach_engine_tb;
   // Lists made up to this long after a beam reset ends may have been abandoned with it.
   localparam real BEAM_RESET_REACH = 16 * BEAM_PERIOD;
 
+  // Both outcomes are allowed within this reach, and a list has no start latency, so the bench cannot see
+  // the core side leave the beam reset a few cycles early (one more list goes out whole) or a request
+  // synchronizer that the reset does not clear (a list handed over in the last reset cycles starts earlier).
+
   // Ports
 
   logic core_clk = 0;
@@ -419,6 +423,8 @@ module prach_engine_tb;
     beam_reset_since_edge = 0;
   end
 
+  // With scan_en low, list words reach bcmd_data only in the cycle after the read that fetched them, so a
+  // list buffer whose read enable stays high sends the same commands.
   function automatic void check_command(logic [63:0] data);
     logic [8:0] parent_key;
 
@@ -1048,6 +1054,8 @@ module prach_engine_tb;
     beam_list list;
     int widths [9];
 
+    // Packets wait for an idle search. Its idle term for beats still in the compare stages is redundant,
+    // because the last beat of their job follows them and holds an event credit until its event is taken.
     // packets between profiles change later profiles only
     users = '{make_user(2, 4, 80), make_user(5, 10, 80, 200)};
     send_profile(make_profile(take_slot(), 1, 1, 14, LEVEL_NARROW, 80, 20, 12, 1, users));

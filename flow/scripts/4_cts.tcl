@@ -70,7 +70,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair at SS and FF, functional mode
+#
+# The clock gate clones take their test enable from the scan_en tree that
+# placement built, so scan_en is released again for the electrical repair.
+# Held, its nets are constant and are skipped (1.9 ns of slew on the clones'
+# SE pins in run R2).
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -hold -hold_margin $hold_margin_ps -repair_tns 100
 detailed_placement
 estimate_parasitics -placement

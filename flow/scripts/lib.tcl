@@ -335,8 +335,8 @@ proc hyp_loop_registers {} {
 # The loop has no exception and must keep 100 ps after routing, while the
 # rest of the design only has to meet the clock. The repair therefore sees
 # the loop registers with more setup uncertainty than the SDC's 30 ps, in
-# the flow only. It replaces the SDC's value on those pins, so it is set
-# again after every read_sdc.
+# the flow only. It replaces the SDC's value on those pins and stays through
+# a read_sdc, and it is set again after every read_sdc all the same.
 set loop_margin_ps 120.0
 set core_setup_uncertainty_ps 30.0
 
@@ -349,12 +349,16 @@ proc reserve_loop_margin {} {
   set_clock_uncertainty -setup [expr {$core_setup_uncertainty_ps + $loop_margin_ps}] $pins
 }
 
-# Worst setup slack of the hypothesis loop, against the SDC alone. The SDC
-# is read again, which drops the repair's loop margin.
+# Worst setup slack of the hypothesis loop, against the SDC alone. read_sdc
+# leaves a pin's uncertainty in place, so the margin is taken off by hand.
 proc report_loop_slack {stage} {
-  global report_dir
-  read_sdc $::env(SDC_FUNC)
+  global report_dir core_setup_uncertainty_ps
   set registers [hyp_loop_registers]
+  set pins {}
+  foreach register $registers {
+    lappend pins [get_pins [get_full_name $register]/CLK]
+  }
+  set_clock_uncertainty -setup $core_setup_uncertainty_ps $pins
   report_checks -path_delay max -to $registers -format full_clock_expanded -digits 1 > $report_dir/${stage}_loop.rpt
   set path [lindex [find_timing_paths -to $registers -path_delay max] 0]
   puts [format "Hypothesis loop slack (%s, %d registers): %.1f ps, %s to %s" $stage [llength $registers] \

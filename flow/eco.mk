@@ -1,0 +1,69 @@
+# Merge-rule ECO on the base design's final routed database
+#
+# The patched sources are copied to $(ECO_SRC) by eco/apply.sh and synthesized
+# there with the base flow's script. The ECO stage then edits a copy of the
+# base database into $(ECO_FLOW_DIR)/7_eco.odb.
+
+ECO_SRC := $(BUILD)/eco/src
+ECO_SYNTH_DIR := $(ECO_SRC)/build/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_FLOW_DIR := $(BUILD)/flow_eco
+ECO_BASE_ODB := $(FLOW_DIR)/6_final.odb
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_LIMIT := 400
+
+.PHONY: eco eco-synth eco-checks eco-signoff
+
+eco: $(ECO_FLOW_DIR)/7_eco.odb
+eco-synth: $(ECO_NETLIST)
+
+# Synthesis of the patched sources
+ECO_INPUTS := eco/apply.sh eco/merge_rule.patch $(RTL_FILES) flow/synth.tcl $(CLOCK_GATE_MAP) \
+  flow/config.mk design.json $(SDC_FUNC) $(SDC_SHIFT) $(sort $(wildcard tb/*.sv models/*.v))
+
+$(BUILD)/eco/synth.sha: FORCE
+	@flow/stamp.sh $@ "LANES=$(LANES) $$(yosys -V)" $(ECO_INPUTS)
+
+$(ECO_NETLIST): $(BUILD)/eco/synth.sha
+	eco/apply.sh $(ECO_SRC)
+	mkdir -p $(ECO_SYNTH_DIR)/reports
+	cd $(ECO_SRC) && SYNTH_DIR=build/synth RTL_FILES="$$(LC_ALL=C ls rtl/*.sv)" \
+	  yosys -q -l build/synth/synth.log -c flow/synth.tcl
+	cat $(ECO_SYNTH_DIR)/reports/synth_area.txt
+
+# ECO stage
+$(ECO_FLOW_DIR)/7_eco.sha: $(ECO_NETLIST) $(ECO_BASE_ODB) FORCE
+	@flow/stamp.sh $@ "$$(openroad -version)" $(ECO_NETLIST) $(ECO_BASE_ODB) flow/scripts/7_eco.tcl \
+	  flow/scripts/eco_lib.tcl flow/scripts/eco_netlist.tcl flow/scripts/clock_lib.tcl $(SHARED_SCRIPTS) \
+	  $(ECO_SRC)/$(SDC_FUNC) flow/config.mk
+
+$(ECO_FLOW_DIR)/7_eco.odb: $(ECO_FLOW_DIR)/7_eco.sha
+	mkdir -p $(ECO_FLOW_DIR)/logs
+	BUILD_DIR=$(ECO_FLOW_DIR) ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_NETLIST=$(ECO_NETLIST) ECO_LIMIT=$(ECO_LIMIT) \
+	  SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) SDC_SHIFT=$(ECO_SRC)/$(SDC_SHIFT) \
+	  openroad -no_init -exit -threads $(THREADS) flow/scripts/7_eco.tcl 2>&1 | tee $(ECO_FLOW_DIR)/logs/7_eco.log
+	test -f $@
+
+# Checks of the ECO database: the cell count against the base, the loop's
+# slack on both, and the scan shift simulation
+ECO_CHECKS_DIR := $(BUILD)/checks_eco
+
+eco-checks: $(ECO_FLOW_DIR)/7_eco.odb
+	mkdir -p $(ECO_CHECKS_DIR)
+	status=0; \
+	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_FLOW_DIR)/7_eco.odb ECO_LIMIT=$(ECO_LIMIT) \
+	  openroad -no_init -exit scripts/eco_count.tcl > $(ECO_CHECKS_DIR)/eco_count.log 2>&1 || status=1; \
+	for stage in base eco; do \
+	  odb=$(ECO_BASE_ODB); [ $$stage = base ] || odb=$(ECO_FLOW_DIR)/7_eco.odb; \
+	  BUILD_DIR=$(ECO_CHECKS_DIR) LOOP_ODB=$$odb LOOP_STAGE=loop_$$stage SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) \
+	    openroad -no_init -exit -threads $(THREADS) flow/scripts/eco_loop.tcl > $(ECO_CHECKS_DIR)/loop_$$stage.log 2>&1 || status=1; \
+	done; \
+	scripts/check_scan_shift.sh $(ECO_FLOW_DIR)/7_eco.odb $(BUILD)/scan_shift_eco > $(ECO_CHECKS_DIR)/scan_shift.log 2>&1 || status=1; \
+	for log in eco_count loop_base loop_eco scan_shift; do echo "== $$log"; tail -n 12 $(ECO_CHECKS_DIR)/$$log.log; done; \
+	exit $$status
+
+eco-signoff: $(ECO_FLOW_DIR)/7_eco.odb $(ECO_NETLIST)
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff_eco -j $(THREADS) || status=$$?; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status

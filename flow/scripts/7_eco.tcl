@@ -1,0 +1,651 @@
+# Functional ECO of prach_engine on the base design's final routed database
+source [file dirname [info script]]/lib.tcl
+source [file dirname [info script]]/clock_lib.tcl
+source [file dirname [info script]]/eco_lib.tcl
+
+set base_odb $::env(ECO_BASE_ODB)
+set eco_limit $::env(ECO_LIMIT)
+set rectify [expr {[info exists ::env(ECO_RECTIFY)] ? $::env(ECO_RECTIFY) : 0}]
+
+# ECO netlist
+set netlist_odb $build_dir/7_eco_netlist.odb
+exec env ECO_NETLIST_ODB=$netlist_odb openroad -no_init -exit \
+  [file dirname [info script]]/eco_netlist.tcl >@ stdout 2>@ stderr
+set eco_db [odb::dbDatabase_create]
+odb::read_db $eco_db $netlist_odb
+set eco_block [[$eco_db getChip] getBlock]
+
+# Base database
+set ::clock_tree_built 1
+read_timing_libraries {slow fast}
+read_db $base_odb
+read_sdc $::env(SDC_FUNC)
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$clock_top_layer
+set_global_routing_layer_adjustment $signal_bottom_layer-$signal_top_layer 0.25
+
+# Cone ends that differ
+#
+# Each register, clock gate, macro or output pin whose net behaves otherwise
+# in the ECO netlist takes that net's cone, and so does every pin that the new
+# registers reach, since random words seldom set up the rare cases that the
+# new logic decides. The sign-off equivalence check proves the result.
+read_cell_functions [lsearch -all -inline -regexp $::env(LIB_SLOW) {_(AO|OA|SIMPLE|INVBUF)_RVT_SS_}]
+array set base_cache {}
+array set eco_cache {}
+array set base_sim {}
+array set eco_sim {}
+set base_numbers [dict create]
+set base_values [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict lappend base_numbers [net_number $net base_cache] $net
+  set value [net_value $net base_sim]
+  if {[value_is_telling $value]} {
+    dict lappend base_values $value $net
+  }
+}
+set base_ends [dict create]
+foreach item [cone_ends $block] {
+  lassign $item name term
+  dict lappend base_ends [end_base_name $name] $term
+}
+
+set changed {}
+set new_registers {}
+foreach item [cone_ends $eco_block] {
+  lassign $item name eco_term
+  if {![dict exists $base_ends $name]} {
+    if {[string match "port *" $name]} {
+      utl::error FLW 70 "ECO adds the output $name"
+    }
+    lappend new_registers [$eco_term getInst]
+  }
+}
+set new_register_ids [dict create]
+foreach inst $new_registers {
+  dict set new_register_ids [$inst getId] 1
+}
+array set reaches_new {}
+foreach item [cone_ends $eco_block] {
+  lassign $item name eco_term
+  if {![dict exists $base_ends $name]} {
+    continue
+  }
+  set eco_net [$eco_term getNet]
+  set eco_value [net_value $eco_net eco_sim]
+  set reaches [reaches_registers $eco_net $new_register_ids reaches_new]
+  foreach term [dict get $base_ends $name] {
+    set net [$term getNet]
+    if {$reaches || [net_value $net base_sim] ne $eco_value} {
+      lappend changed [list $name $term $eco_net]
+    }
+  }
+}
+set new_registers [lsort -unique $new_registers]
+set removed_registers {}
+foreach inst [$block getInsts] {
+  if {[is_register_master [$inst getMaster]] && ![string match *_clone_* [$inst getName]]
+      && [$eco_block findInst [$inst getName]] eq "NULL"} {
+    lappend removed_registers [$inst getName]
+  }
+}
+puts "ECO: [llength $changed] cone ends differ, [llength $new_registers] new registers, [llength $removed_registers] registers gone"
+foreach item $changed {
+  puts "  changed [lindex $item 0]"
+}
+if {[llength $removed_registers] > 0} {
+  utl::error FLW 71 "registers missing from the ECO netlist, such as [lindex $removed_registers 0]"
+}
+
+# Loop slack before the ECO, on the base flow's global-route estimate
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_loop_slack 7_eco_base
+
+# New registers
+#
+# Each is the scan twin of its synthesis flop. Its clock comes later from a
+# leaf net of the registers that share its clock in the ECO netlist.
+set added {}
+set clock_leaves [dict create]
+set copied [dict create]
+set inverted [dict create]
+set modified [dict create]
+set eco_index 0
+
+proc new_net {} {
+  global block eco_index
+  return [odb::dbNet_create $block eco_net_[incr eco_index]]
+}
+
+foreach eco_inst $new_registers {
+  set master_name [[$eco_inst getMaster] getName]
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+    set master_name SDFHx${drive}_ASAP7_75t_$vt
+  } else {
+    utl::error FLW 72 "new register [$eco_inst getName] is a $master_name, which has no scan twin"
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] [$eco_inst getName]]
+  lappend added $inst
+  set eco_clock [[$eco_inst findITerm CLK] getNet]
+  set leaves {}
+  foreach sibling [$eco_clock getITerms] {
+    set base_sibling [$block findInst [[$sibling getInst] getName]]
+    if {[[$sibling getMTerm] getName] eq "CLK" && $base_sibling ne "NULL"
+        && [[$base_sibling findITerm CLK] getNet] ne "NULL"} {
+      lappend leaves [[$base_sibling findITerm CLK] getNet]
+    }
+  }
+  if {[llength $leaves] == 0} {
+    utl::error FLW 73 "no register shares the clock of [$eco_inst getName]"
+  }
+  dict set clock_leaves [$inst getId] [lsort -unique $leaves]
+  set output [$inst findITerm QN]
+  set net [new_net]
+  $output connect $net
+  dict set copied [[[$eco_inst findITerm QN] getNet] getId] $net
+}
+
+# Cones
+#
+# A net of the ECO netlist that the base block has, by structure or by value,
+# maps to that block's net, taken before any repair buffer; one with the
+# opposite value gets an inverter. Every other net, and every net that a new
+# register reaches, is copied with its driver, and so on back to mapped nets.
+proc base_net_for {nets} {
+  set best ""
+  set best_rank 9
+  foreach net $nets {
+    if {[dict exists $::modified [$net getId]]} {
+      continue
+    }
+    set driver [driver_inst $net]
+    if {$driver eq ""} {
+      set rank 2
+    } elseif {![is_transparent_master [$driver getMaster]]} {
+      set rank 0
+    } elseif {[llength [[[lindex [inputs_of $driver] 0] getNet] getBTerms]] > 0} {
+      set rank 1
+    } else {
+      set rank 3
+    }
+    if {$rank < $best_rank} {
+      set best $net
+      set best_rank $rank
+    }
+  }
+  return $best
+}
+
+proc add_cell {master_name} {
+  global added block db
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] eco_cell_[llength $added]]
+  lappend added $inst
+  return $inst
+}
+
+proc copy_net {eco_net} {
+  global base_numbers base_values copied inverted modified
+  if {[dict exists $copied [$eco_net getId]]} {
+    set net [dict get $copied [$eco_net getId]]
+    if {![dict exists $modified [$net getId]]} {
+      return $net
+    }
+  }
+  set number [net_number $eco_net eco_cache]
+  set value [net_value $eco_net eco_sim]
+  set net ""
+  set source ""
+  if {[reaches_registers $eco_net $::new_register_ids reaches_new]} {
+  } elseif {[dict exists $base_numbers $number]} {
+    set net [base_net_for [dict get $base_numbers $number]]
+  }
+  if {$net eq "" && [dict exists $base_values $value] && ![reaches_registers $eco_net $::new_register_ids reaches_new]} {
+    set net [base_net_for [dict get $base_values $value]]
+  }
+  if {$net eq "" && [dict exists $base_values [complement $value]] && ![reaches_registers $eco_net $::new_register_ids reaches_new]} {
+    set source [base_net_for [dict get $base_values [complement $value]]]
+  }
+  if {$net ne ""} {
+  } elseif {$source ne ""} {
+    if {![dict exists $inverted [$source getId]] || [dict exists $modified [[dict get $inverted [$source getId]] getId]]} {
+      set inst [add_cell INVx1_ASAP7_75t_R]
+      [$inst findITerm A] connect $source
+      set net [new_net]
+      [$inst findITerm Y] connect $net
+      dict set inverted [$source getId] $net
+    }
+    set net [dict get $inverted [$source getId]]
+  } else {
+    set driver [driver_inst $eco_net]
+    if {$driver eq "" || [is_register_master [$driver getMaster]] || [[$driver getMaster] isBlock]} {
+      utl::error FLW 74 "ECO net [$eco_net getName] has no counterpart and no gate to copy"
+    }
+    if {[is_transparent_master [$driver getMaster]]} {
+      set net [copy_net [[lindex [inputs_of $driver] 0] getNet]]
+      dict set copied [$eco_net getId] $net
+      return $net
+    }
+    set inst [add_cell [[$driver getMaster] getName]]
+    set net [new_net]
+    [$inst findITerm [[[output_of $driver] getMTerm] getName]] connect $net
+    dict set copied [$eco_net getId] $net
+    foreach input [inputs_of $driver] {
+      [$inst findITerm [[$input getMTerm] getName]] connect [copy_net [$input getNet]]
+    }
+  }
+  dict set copied [$eco_net getId] $net
+  return $net
+}
+
+set touched {}
+foreach eco_inst $new_registers {
+  set inst [$block findInst [$eco_inst getName]]
+  foreach input [inputs_of $eco_inst] {
+    set pin [[$input getMTerm] getName]
+    if {$pin ne "CLK"} {
+      [$inst findITerm $pin] connect [copy_net [$input getNet]]
+    }
+  }
+}
+# Changed cones
+#
+# From each changed pin, the two netlists are followed back together through
+# gates of the same family that drive nothing else, and the ECO's logic is
+# wired in only where they part. The gates that pick up a changed signal then
+# stay in place, and the copy holds only the new logic.
+proc behind_buffers {net} {
+  while 1 {
+    set driver [driver_inst $net]
+    if {$driver eq "" || ![is_transparent_master [$driver getMaster]]} {
+      return $net
+    }
+    set net [[lindex [inputs_of $driver] 0] getNet]
+  }
+}
+
+proc load_pins {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_transparent_master [$inst getMaster]]} {
+      set loads [concat $loads [load_pins [[output_of $inst] getNet]]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return [concat $loads [$net getBTerms]]
+}
+
+proc align {term eco_net} {
+  global old_nets
+  set net [$term getNet]
+  if {[net_value $net base_sim] eq [net_value $eco_net eco_sim]
+      && ![reaches_registers $eco_net $::new_register_ids reaches_new]} {
+    return
+  }
+  set base_net [behind_buffers $net]
+  set eco_source [behind_buffers $eco_net]
+  set driver [driver_inst $base_net]
+  set eco_driver [driver_inst $eco_source]
+  if {$driver ne "" && $eco_driver ne ""
+      && ![is_register_master [$driver getMaster]] && ![[$driver getMaster] isBlock]
+      && ![is_register_master [$eco_driver getMaster]] && ![[$eco_driver getMaster] isBlock]
+      && [cell_family [$driver getMaster]] eq [cell_family [$eco_driver getMaster]]
+      && [load_pins $base_net] eq [list $term]} {
+    for {set step $net} {1} {set step [[lindex [inputs_of [driver_inst $step]] 0] getNet]} {
+      dict set ::modified [$step getId] 1
+      if {$step eq $base_net} {
+        break
+      }
+    }
+    foreach eco_input [inputs_of $eco_driver] {
+      align [$driver findITerm [[$eco_input getMTerm] getName]] [$eco_input getNet]
+    }
+    return
+  }
+  lappend old_nets $net
+  set new [copy_net $eco_net]
+  $term disconnect
+  $term connect $new
+  lappend ::touched $new
+}
+
+# Each changed pin first looks for one net of the block whose loads can take
+# a copy of one ECO net, which mends every pin that the change reaches at
+# once. What remains is followed back and copied.
+set eco_end_nets [dict create]
+foreach item [cone_ends $eco_block] {
+  lassign $item name eco_term
+  dict set eco_end_nets $name [$eco_term getNet]
+}
+set old_nets {}
+set pending $changed
+set rectified 0
+while {[llength $pending] > 0} {
+  set pending [lassign $pending item]
+  lassign $item name term eco_net
+  if {[string match "port *" $name]} {
+    utl::error FLW 75 "ECO changes the output $name, which this script does not rewire"
+  }
+  if {[net_value [$term getNet] base_sim] eq [net_value $eco_net eco_sim]
+      && ![reaches_registers $eco_net $new_register_ids reaches_new]} {
+    continue
+  }
+  set before [llength $added]
+  set found ""
+  if {$rectify} {
+    set found [find_rectification $term $eco_net $eco_end_nets]
+  }
+  if {$found eq ""} {
+    align $term $eco_net
+  } else {
+    lassign $found net eco_candidate opposite cone fixed
+
+    # The copy must not take nets that the change feeds, or it closes a loop.
+    foreach id [dict keys $cone] {
+      dict set modified $id 1
+    }
+    set new [copy_net $eco_candidate]
+    if {$opposite} {
+      set inverter [add_cell INVx1_ASAP7_75t_R]
+      [$inverter findITerm A] connect $new
+      set new [new_net]
+      [$inverter findITerm Y] connect $new
+    }
+    array unset memo
+    set values {}
+    foreach id [dict keys $cone] {
+      if {$id != [$net getId]} {
+        lappend values $id [forced_value [dict get $cone $id] $cone [$net getId] [net_value $new base_sim] memo]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $new
+      }
+    }
+    foreach {id value} $values {
+      set base_sim($id) $value
+      dict set modified $id 1
+    }
+    dict set modified [$net getId] 1
+    lappend old_nets $net
+    lappend touched $new
+    incr rectified
+  }
+  if {[info exists ::env(ECO_VERBOSE)]} {
+    puts "  $name: [expr {[llength $added] - $before}] cells[expr {$found eq {} ? {} : {, rectified}}]"
+  }
+}
+puts "ECO: $rectified nets rectified"
+
+# Dead logic
+#
+# Gates that drove only the old cones go, back to registers, macros, ports
+# and gates that still have other loads.
+set removed 0
+proc sweep {name} {
+  global block removed
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set inputs {}
+  set driver [driver_inst $net]
+  if {$driver ne ""} {
+    set master [$driver getMaster]
+    if {[$master isBlock] || [is_register_master $master]} {
+      return
+    }
+    foreach iterm [inputs_of $driver] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend inputs [[$iterm getNet] getName]
+      }
+    }
+    odb::dbInst_destroy $driver
+    incr removed
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    sweep $input
+  }
+}
+set old_names [lsort -unique [lmap net $old_nets {$net getName}]]
+set touched_names [lsort -unique [lmap net $touched {$net getName}]]
+foreach name $old_names {
+  sweep $name
+}
+set touched {}
+foreach name [concat $old_names $touched_names] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend touched $net
+  }
+}
+puts "ECO cells: [llength $added] added, $removed removed"
+if {[llength $added] > $eco_limit} {
+  utl::warn FLW 76 "[llength $added] cells added, over the limit of $eco_limit"
+}
+
+# Placement
+#
+# Fillers go, each new cell starts at the centre of the placed cells that it
+# connects to, and only new cells may move while the rest are locked.
+remove_fillers
+set unplaced $added
+for {set pass 0} {$pass < 8 && [llength $unplaced] > 0} {incr pass} {
+  set waiting {}
+  foreach inst $unplaced {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour ne $inst && [$neighbour isPlaced] && [$net getITermCount] < 40} {
+          lassign [inst_centre $neighbour] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
+      lappend waiting $inst
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $waiting
+}
+if {[llength $unplaced] > 0} {
+  utl::error FLW 77 "[llength $unplaced] new cells connect to no placed cell"
+}
+
+set new_ids [dict create]
+foreach inst $added {
+  dict set new_ids [$inst getId] 1
+}
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $new_ids [$inst getId]]} {
+    dict set statuses [$inst getId] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {id status} $statuses {
+  [odb::dbInst_getInst $block $id] setPlacementStatus $status
+}
+check_placement -verbose
+
+# Clock and scan enable
+#
+# Each new register joins the nearest of its leaf nets, by the place of the
+# gate or buffer that drives it, so the tree gets no new gate or buffer. A
+# leaf takes at most two registers over a clone's count before a farther one
+# is used, to keep the gates' clock slew.
+dict for {id leaves} $clock_leaves {
+  set inst [odb::dbInst_getInst $block $id]
+  set here [inst_centre $inst]
+  set best ""
+  foreach leaf $leaves {
+    set over [expr {max(0, [$leaf getITermCount] - 1 - $clock_gate_fanout - 1)}]
+    set detour [expr {[distance $here [inst_centre [driver_inst $leaf]]] + $over * 1e9}]
+    if {$best eq "" || $detour < $best_detour} {
+      set best $leaf
+      set best_detour $detour
+    }
+  }
+  [$inst findITerm CLK] connect $best
+  lappend touched $best
+  puts "ECO register [$inst getName] on clock net [$best getName]"
+}
+
+# The scan enable comes from the nearest scan flop's leaf of the enable tree.
+set scan_flops [lmap inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $clock_leaves [$inst getId]]} {
+    list [inst_centre $inst] [[$inst findITerm SE] getNet]
+  } else {
+    continue
+  }
+}]
+foreach id [dict keys $clock_leaves] {
+  set inst [odb::dbInst_getInst $block $id]
+  set here [inst_centre $inst]
+  set best ""
+  foreach item $scan_flops {
+    lassign $item place net
+    set detour [distance $here $place]
+    if {$best eq "" || $detour < $best_detour} {
+      set best $net
+      set best_detour $detour
+    }
+  }
+  [$inst findITerm SE] connect $best
+  lappend touched $best
+}
+
+# Scan
+#
+# Each new register joins the shortest chain of its clock, before the chain
+# element that makes the smallest detour.
+set chains [scan_chains $block]
+foreach inst $added {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_source [$inst findITerm CLK]]
+  set shortest ""
+  dict for {chain flops} $chains {
+    if {[llength $flops] > 0 && [clock_source [[lindex $flops 0] findITerm CLK]] eq $clock
+        && ($shortest eq "" || [llength $flops] < [llength [dict get $chains $shortest]])} {
+      set shortest $chain
+    }
+  }
+  if {$shortest eq ""} {
+    utl::error FLW 78 "no scan chain on clock $clock"
+  }
+  set flops [dict get $chains $shortest]
+  set here [inst_centre $inst]
+  set points [list [bterm_centre [find_port "scan_in\[$shortest\]"]]]
+  foreach flop $flops {
+    lappend points [inst_centre $flop]
+  }
+  lappend points [bterm_centre [find_port "scan_out\[$shortest\]"]]
+  set best 0
+  set best_detour ""
+  for {set position 0} {$position <= [llength $flops]} {incr position} {
+    set before [lindex $points $position]
+    set after [lindex $points [expr {$position + 1}]]
+    set detour [expr {[distance $before $here] + [distance $here $after] - [distance $before $after]}]
+    if {$best_detour eq "" || $detour < $best_detour} {
+      set best $position
+      set best_detour $detour
+    }
+  }
+  if {$best < [llength $flops]} {
+    set successor [[lindex $flops $best] findITerm SI]
+  } else {
+    set successor [find_port "scan_out\[$shortest\]"]
+  }
+  set shift_net [$successor getNet]
+  $successor disconnect
+  [$inst findITerm SI] connect $shift_net
+  $successor connect [[$inst findITerm QN] getNet]
+  lappend touched $shift_net
+  dict set chains $shortest [linsert $flops $best $inst]
+  puts "ECO register [$inst getName] joins scan chain $shortest at position [expr {$best + 1}] of [expr {[llength $flops] + 1}]"
+}
+set lengths [lmap chain [dict keys $chains] {llength [dict get $chains $chain]}]
+puts "Scan chain lengths: $lengths"
+
+# Routing
+#
+# Only the nets whose pins changed lose their wires and are routed again.
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend touched [$iterm getNet]
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO nets routed again: [llength $touched]"
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
+detailed_route -output_drc $report_dir/7_eco_drc.rpt -output_maze $build_dir/maze.log -verbose 1
+check_antennas -report_file $report_dir/7_eco_antennas.rpt
+
+# Fill
+filler_placement [concat {*}[lmap vt {R L SL} {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt}]]
+check_placement -verbose
+global_connect
+write_db $build_dir/7_eco.odb
+write_def $build_dir/7_eco.def
+write_verilog $build_dir/7_eco.v
+
+# Layout stream, as the final stage writes it
+set lyt $build_dir/klayout.lyt
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform_dir/KLayout/asap7.lyt --output $lyt \
+  --lef-files {*}[concat $::env(TECH_LEF) $::env(SC_LEFS) $::env(MACRO_LEFS)] \
+  --reference-dir $build_dir >@ stdout 2>@ stderr
+set gds_files [lmap vt {R L SL} {file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds}]
+file delete $build_dir/7_eco.gds
+exec env GDS_ALLOW_EMPTY=fake.* klayout -zz -rd design_name=$design \
+  -rd in_def=$build_dir/7_eco.def -rd in_files=[join $gds_files] -rd seal_file= \
+  -rd out_file=$build_dir/7_eco.gds -rd tech_file=$lyt -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+if {![file exists $build_dir/7_eco.gds]} {
+  utl::error FLW 80 "no layout stream written"
+}

@@ -1,0 +1,663 @@
+# Netlist matching of the prach_engine ECO
+#
+# Nets of the routed block and of the ECO's synthesis netlist are compared in
+# two ways, both starting from ports, registers, macros and ties, which keep
+# their names in both netlists. A structural number is built from the cell
+# family that drives a net and the numbers of that cell's inputs; buffers pass
+# their input's number through and inverter pairs cancel, so the block's
+# repair buffers, resized cells and Vt swaps do not count as changes. A
+# simulation value is the net's response to random words on those start
+# points, which also pairs nets that a new synthesis built another way.
+
+set eco_signatures [dict create]
+set eco_inverse [dict create]
+
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc cell_family {master} {
+  set name [$master getName]
+  regsub {_ASAP7_75t_(R|L|SL)$} $name {} name
+  regsub {x[0-9p]+f?$} $name {} name
+  return $name
+}
+
+proc is_register_master {master} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]
+}
+
+proc is_transparent_master {master} {
+  return [regexp {^(BUF|HB[0-9])} [$master getName]]
+}
+
+proc signature_number {text} {
+  global eco_signatures
+  if {![dict exists $eco_signatures $text]} {
+    dict set eco_signatures $text [dict size $eco_signatures]
+  }
+  return [dict get $eco_signatures $text]
+}
+
+# Inputs of a cell as pin=number pairs. Pins of a symmetric gate, and pins of
+# one letter group in an AND-OR gate (A1 A2, B1 B2), may have been swapped
+# by timing repair, so their numbers are sorted.
+proc input_signature {inst cache_name} {
+  set family [cell_family [$inst getMaster]]
+  set groups [dict create]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set number [net_number [$iterm getNet] $cache_name]
+    if {[regexp {^(N?AND|N?OR|XN?OR|MAJI?)[0-9]*$} $family]} {
+      dict lappend groups all $number
+    } elseif {[regexp {^[AOI0-9]+$} $family] && [regexp {^([A-Z])[0-9]$} $pin -> letter]} {
+      dict lappend groups $letter $number
+    } else {
+      dict lappend groups $pin $number
+    }
+  }
+  set parts {}
+  foreach group [lsort [dict keys $groups]] {
+    lappend parts "$group=[join [lsort -integer [dict get $groups $group]] ,]"
+  }
+  return [join $parts " "]
+}
+
+# Number of a net, kept in the array named by cache_name
+proc net_number {net cache_name} {
+  upvar #0 $cache_name cache
+  global eco_inverse
+  if {$net eq "NULL"} {
+    return [signature_number open]
+  }
+  set id [$net getId]
+  if {[info exists cache($id)]} {
+    return $cache($id)
+  }
+  set number ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set number [signature_number "port [plain_name [$bterm getName]]"]
+    }
+  }
+  if {$number eq ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      set number [signature_number "undriven [plain_name [$net getName]]"]
+    } else {
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      set family [cell_family $master]
+      set pin [[$driver getMTerm] getName]
+      if {[$master isBlock] || [is_register_master $master]} {
+        set number [signature_number "cell [plain_name [$inst getName]]/$pin"]
+      } elseif {$family eq "TIEHI"} {
+        set number [signature_number one]
+      } elseif {$family eq "TIELO"} {
+        set number [signature_number zero]
+      } elseif {[is_transparent_master $master]} {
+        set input [lindex [inputs_of $inst] 0]
+        set number [net_number [$input getNet] $cache_name]
+      } elseif {$family eq "INV"} {
+        set input [net_number [[lindex [inputs_of $inst] 0] getNet] $cache_name]
+        if {[dict exists $eco_inverse $input]} {
+          set number [dict get $eco_inverse $input]
+        } else {
+          set number [signature_number "INV A=$input"]
+          dict set eco_inverse $input $number
+          dict set eco_inverse $number $input
+        }
+      } else {
+        set number [signature_number "$family $pin [input_signature $inst $cache_name]"]
+      }
+    }
+  }
+  set cache($id) $number
+  return $number
+}
+
+proc inputs_of {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Pins that end a cone: register, clock gate and macro inputs other than
+# clocks and scan, and output ports other than the scan outputs, which the
+# synthesis netlist ties low. Each is named as in both netlists.
+proc cone_ends {block} {
+  set ends {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![is_register_master $master]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {CLK SI SE} || [[$iterm getMTerm] getSigType] eq "CLOCK" || $pin in {clk rclk wclk}} {
+        continue
+      }
+      lappend ends [list "[plain_name [$inst getName]]/$pin" $iterm]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]]} {
+      lappend ends [list "port [plain_name [$bterm getName]]" $bterm]
+    }
+  }
+  return $ends
+}
+
+# Clock gate clones carry the name of their gate with a suffix.
+proc end_base_name {name} {
+  regsub {_clone_[0-9]+(/[A-Za-z]+)$} $name {\1} name
+  return $name
+}
+
+proc is_filler {inst} {
+  return [string match FILLER* [[$inst getMaster] getName]]
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc bterm_centre {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Scan chains of the block as lists of SDFH instances, from scan_in[c] to
+# scan_out[c] through SI pins, with the repeaters of hold repair in between
+proc scan_chains {block} {
+  set chains [dict create]
+  for {set chain 0} {1} {incr chain} {
+    set port [find_port_quiet "scan_in\[$chain\]"]
+    if {$port eq "NULL"} {
+      break
+    }
+    set flops {}
+    set net [$port getNet]
+    while {$net ne "NULL"} {
+      set next ""
+      set queue [list $net]
+      while {[llength $queue] > 0 && $next eq ""} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$current getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+            set next $inst
+          } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            lappend queue [[output_of $inst] getNet]
+          }
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      lappend flops $next
+      set net [[$next findITerm QN] getNet]
+    }
+    dict set chains $chain $flops
+  }
+  return $chains
+}
+
+proc find_port_quiet {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set bterm [$block findBTerm $candidate]
+    if {$bterm ne "NULL"} {
+      return $bterm
+    }
+  }
+  return "NULL"
+}
+
+# Simulation
+#
+# Words of 62 bits keep Tcl in machine integers. The cell functions come from
+# the Liberty files of one Vt, since every flavour has the same function.
+set sim_words 48
+set sim_mask [expr {(1 << 62) - 1}]
+set cell_functions [dict create]
+
+proc read_cell_functions {libs} {
+  global cell_functions
+  foreach lib $libs {
+    set channel [open $lib rb]
+    set data [read $channel]
+    close $channel
+    if {[string match *.gz $lib]} {
+      set data [zlib gunzip $data]
+    }
+    set cell ""
+    set pin ""
+    foreach line [split $data \n] {
+      if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+        regsub {_ASAP7_75t_(R|L|SL)$} $cell {} cell
+        set pin ""
+      } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+      } elseif {$cell ne "" && $pin ne "" && [regexp {^\s*function\s*:\s*"([^"]*)"} $line -> function]} {
+        dict set cell_functions $cell $pin [function_lambda $function]
+      }
+    }
+  }
+}
+
+# A Liberty function of !, * and + as a lambda over the sorted input pins
+proc function_lambda {function} {
+  if {[string first "!(" $function] >= 0 || [regexp {[\^']} $function]} {
+    utl::error FLW 79 "unsupported Liberty function $function"
+  }
+  set pins [lsort -unique [regexp -all -inline {[A-Za-z][A-Za-z0-9]*} $function]]
+  set body [string map {* & + |} $function]
+  regsub -all {!([A-Za-z][A-Za-z0-9]*)} $body {(M ^ \1)} body
+  regsub -all {\m([A-Za-z][A-Za-z0-9]*)\M} $body {$\1} body
+  set body [string map {"\$M" "\$::sim_mask"} $body]
+  if {$body eq "1"} {
+    set body {$::sim_mask}
+  }
+  set pins [lsearch -all -inline -not -exact $pins M]
+  return [list $pins [list $pins [list expr $body]]]
+}
+
+# Start words. A sixth of them are uniform. In half, every start bit follows
+# one common bit and flips with a chance of 1/4, 1/8 or 1/32, so that wide
+# compares between registers come out true often enough to tell nets apart.
+# In the last third each bus follows a common bit of its own, exactly or with
+# flips of 1/16, so that compares come out true in every mix, as a priority
+# select needs.
+# CRC is linear, so the name's CRC only seeds a multiplying mixer: with CRC
+# alone, the XOR of two start points would be the same for every pair of
+# names that differ alike (parent[6] against out_q[46], parent[5] against
+# out_q[45]).
+proc mix {seed} {
+  set z [expr {($seed + 0x9E3779B97F4A7C15) & 0xFFFFFFFFFFFFFFFF}]
+  set z [expr {(($z ^ ($z >> 30)) * 0xBF58476D1CE4E5B9) & 0xFFFFFFFFFFFFFFFF}]
+  set z [expr {(($z ^ ($z >> 27)) * 0x94D049BB133111EB) & 0xFFFFFFFFFFFFFFFF}]
+  return [expr {$z ^ ($z >> 31)}]
+}
+
+proc start_words {name} {
+  global sim_words sim_mask
+  set seed [expr {([zlib crc32 $name] << 32) | [zlib crc32 [string reverse $name]]}]
+  regsub {^(.*)\[[0-9]+\]} $name {\1} bus
+  set words {}
+  for {set word 0} {$word < $sim_words} {incr word} {
+    set draws {}
+    foreach draw {0 1 2 3 4} {
+      set seed [mix $seed]
+      lappend draws [expr {$seed & $sim_mask}]
+    }
+    lassign $draws first second third fourth fifth
+    set common [expr {[mix [expr {$word + 1}]] & $sim_mask}]
+    set bus_common [expr {[mix [expr {[zlib crc32 $bus] + ($word << 32)}]] & $sim_mask}]
+    switch [expr {$word % 6}] {
+      1 { set value [expr {$common ^ ($first & $second & $third)}] }
+      2 { set value [expr {$common ^ ($first & $second & $third & $fourth & $fifth)}] }
+      3 { set value [expr {$bus_common ^ ($first & $second & $third & $fourth)}] }
+      4 { set value $bus_common }
+      5 { set value [expr {$common ^ ($first & $second)}] }
+      default { set value $first }
+    }
+    lappend words $value
+  }
+  return $words
+}
+
+# Simulation value of a net, kept in the array named by cache_name
+proc net_value {net cache_name} {
+  upvar #0 $cache_name cache
+  global cell_functions sim_words sim_mask
+  set id [$net getId]
+  if {[info exists cache($id)]} {
+    return $cache($id)
+  }
+  set value ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set value [start_words "port [plain_name [$bterm getName]]"]
+    }
+  }
+  if {$value eq ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      set value [start_words "undriven [plain_name [$net getName]]"]
+    } else {
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      set pin [[$driver getMTerm] getName]
+      regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} cell
+      if {[$master isBlock] || [is_register_master $master] || ![dict exists $cell_functions $cell $pin]} {
+        set value [start_words "cell [plain_name [$inst getName]]/$pin"]
+      } else {
+        lassign [dict get $cell_functions $cell $pin] pins lambda
+        set inputs {}
+        foreach name $pins {
+          set input [[$inst findITerm $name] getNet]
+          if {$input eq "NULL"} {
+            lappend inputs [lrepeat $sim_words 0]
+          } else {
+            lappend inputs [net_value $input $cache_name]
+          }
+        }
+        set value {}
+        for {set word 0} {$word < $sim_words} {incr word} {
+          lappend value [apply $lambda {*}[lmap input $inputs {lindex $input $word}]]
+        }
+      }
+    }
+  }
+  set cache($id) $value
+  return $value
+}
+
+proc complement {value} {
+  global sim_mask
+  return [lmap word $value {expr {$word ^ $sim_mask}}]
+}
+
+# A value that is almost always 0 or 1 (a wide compare, say) pairs nets by
+# chance, so such nets are paired only by structure.
+proc value_is_telling {value} {
+  global sim_mask
+  set ones 0
+  foreach word $value {
+    for {set bits $word} {$bits != 0} {set bits [expr {$bits & ($bits - 1)}]} {
+      incr ones
+    }
+  }
+  set total [expr {62 * [llength $value]}]
+  return [expr {$ones >= 16 && $ones <= $total - 16}]
+}
+
+# Rectification
+#
+# A changed pin is best mended where the change enters its cone: if one net
+# of the block, given the value of some net of the ECO netlist, makes every
+# pin in its fan-out agree with the ECO netlist, only that net's loads move
+# to a copy of the ECO net. Candidates are tried by simulation.
+
+proc is_combinational {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![is_register_master $master]}]
+}
+
+# Nets in the combinational fan-out of a net, up to limit nets, or "" if more
+proc fanout_cone {net limit} {
+  set cone [dict create [$net getId] $net]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue end]
+    set queue [lreplace $queue end end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal] || ![is_combinational [$iterm getInst]]} {
+        continue
+      }
+      set output [output_of [$iterm getInst]]
+      if {$output eq "" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set next [$output getNet]
+      if {![dict exists $cone [$next getId]]} {
+        dict set cone [$next getId] $next
+        lappend queue $next
+        if {[dict size $cone] > $limit} {
+          return ""
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+# Value of a net with the given net forced, inside a fan-out cone
+proc forced_value {net cone forced_id forced_value memo_name} {
+  upvar 1 $memo_name memo
+  global cell_functions sim_words
+  set id [$net getId]
+  if {$id == $forced_id} {
+    return $forced_value
+  }
+  if {![dict exists $cone $id]} {
+    return [net_value $net base_sim]
+  }
+  if {[info exists memo($id)]} {
+    return $memo($id)
+  }
+  set driver [driver_inst $net]
+  set pin [[[output_of $driver] getMTerm] getName]
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$driver getMaster] getName] {} cell
+  lassign [dict get $cell_functions $cell $pin] pins lambda
+  set inputs {}
+  foreach name $pins {
+    lappend inputs [forced_value [[$driver findITerm $name] getNet] $cone $forced_id $forced_value memo]
+  }
+  set value {}
+  for {set word 0} {$word < $sim_words} {incr word} {
+    lappend value [apply $lambda {*}[lmap input $inputs {lindex $input $word}]]
+  }
+  set memo($id) $value
+  return $value
+}
+
+# Cone-end pins reached by a fan-out cone, as {name term} pairs
+proc cone_end_pins {cone} {
+  set pins {}
+  dict for {id net} $cone {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [is_combinational [$iterm getInst]]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {CLK SI SE} || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        continue
+      }
+      lappend pins [list [end_base_name "[plain_name [[$iterm getInst] getName]]/$pin"] $iterm]
+    }
+  }
+  return $pins
+}
+
+# Nets of a cone back from a net, to the given depth, without registers
+proc fanin_nets {net depth} {
+  set found [dict create]
+  set level [list $net]
+  for {set step 0} {$step < $depth && [llength $level] > 0} {incr step} {
+    set next {}
+    foreach current $level {
+      set driver [driver_inst $current]
+      if {$driver eq "" || ![is_combinational $driver]} {
+        continue
+      }
+      foreach iterm [inputs_of $driver] {
+        set input [$iterm getNet]
+        if {$input ne "NULL" && ![dict exists $found [$input getId]]} {
+          dict set found [$input getId] $input
+          lappend next $input
+        }
+      }
+    }
+    set level $next
+  }
+  return [dict values $found]
+}
+
+proc masked {value mask} {
+  return [lmap word $value bits $mask {expr {$word & $bits}}]
+}
+
+# The block's net and ECO net that mend a changed pin, with the sense of the
+# ECO net and the pins that the change then fixes; "" if none is found.
+proc find_rectification {term eco_net eco_ends} {
+  global sim_mask modified
+  set target [net_value $eco_net eco_sim]
+  set current [net_value [$term getNet] base_sim]
+  set diff [lmap a $target b $current {expr {$a ^ $b}}]
+  set best ""
+  set best_score 0
+  array set cost_memo {}
+  set candidates {}
+  foreach eco_candidate [concat [list $eco_net] [fanin_nets $eco_net 8]] {
+    set value [net_value $eco_candidate eco_sim]
+    if {[value_is_telling $value]} {
+      lappend candidates [list $eco_candidate $value 0] [list $eco_candidate [complement $value] 1]
+    }
+  }
+  foreach net [concat [list [$term getNet]] [fanin_nets [$term getNet] 6]] {
+    if {[dict exists $modified [$net getId]] || [driver_inst $net] eq "" || ![value_is_telling [net_value $net base_sim]]} {
+      continue
+    }
+    set cone [fanout_cone $net 600]
+    if {$cone eq "" || [lsearch -exact [lmap id [dict keys $cone] {llength [[dict get $cone $id] getBTerms]}] 1] >= 0} {
+      continue
+    }
+    # Patterns where this net reaches the pin, which must cover the change
+    array unset memo
+    set flipped [forced_value [$term getNet] $cone [$net getId] [complement [net_value $net base_sim]] memo]
+    set observed [lmap a $flipped b $current {expr {$a ^ $b}}]
+    if {[lmap d $diff o $observed {expr {$d & ~$o}}] ne [lrepeat [llength $diff] 0]} {
+      continue
+    }
+    set wanted [masked [lmap a [net_value $net base_sim] d $diff {expr {$a ^ $d}}] $observed]
+    foreach candidate $candidates {
+      lassign $candidate eco_candidate forced inverted
+      if {[masked $forced $observed] ne $wanted} {
+        continue
+      }
+      # Every pin in the fan-out must then agree with the ECO netlist.
+      array unset memo
+      set fixed {}
+      set changed_pins 0
+      set agree 1
+      foreach item [cone_end_pins $cone] {
+        lassign $item name pin
+        if {![dict exists $eco_ends $name]} {
+          set agree 0
+          break
+        }
+        set value [forced_value [$pin getNet] $cone [$net getId] $forced memo]
+        set eco_value [net_value [dict get $eco_ends $name] eco_sim]
+        if {$value ne $eco_value} {
+          set agree 0
+          break
+        }
+        if {[net_value [$pin getNet] base_sim] ne $eco_value} {
+          incr changed_pins
+        }
+        lappend fixed $pin
+      }
+      if {$agree} {
+        set score [expr {100 * $changed_pins - [copy_cost $eco_candidate cost_memo] - $inverted}]
+        if {$best eq "" || $score > $best_score} {
+          set best [list $net $eco_candidate $inverted $cone $fixed]
+          set best_score $score
+        }
+      }
+    }
+  }
+  return $best
+}
+
+# Cells that copy_net would add for an ECO net
+proc copy_cost {eco_net memo_name} {
+  upvar 1 $memo_name memo
+  global base_numbers base_values copied
+  set id [$eco_net getId]
+  if {[info exists memo($id)]} {
+    return $memo($id)
+  }
+  set memo($id) 0
+  set value [net_value $eco_net eco_sim]
+  if {[dict exists $copied $id]
+      || ([dict exists $base_numbers [net_number $eco_net eco_cache]] && [base_net_for [dict get $base_numbers [net_number $eco_net eco_cache]]] ne "")
+      || ([dict exists $base_values $value] && [base_net_for [dict get $base_values $value]] ne "")} {
+    set cost 0
+  } elseif {[dict exists $base_values [complement $value]] && [base_net_for [dict get $base_values [complement $value]]] ne ""} {
+    set cost 1
+  } else {
+    set driver [driver_inst $eco_net]
+    if {$driver eq "" || ![is_combinational $driver]} {
+      return 0
+    }
+    set cost [expr {[is_transparent_master [$driver getMaster]] ? 0 : 1}]
+    foreach input [inputs_of $driver] {
+      incr cost [copy_cost [$input getNet] memo]
+    }
+  }
+  set memo($id) $cost
+  return $cost
+}
+
+# Whether an ECO net depends on one of the given registers through logic
+proc reaches_registers {net registers memo_name} {
+  upvar #0 $memo_name memo
+  set id [$net getId]
+  if {[info exists memo($id)]} {
+    return $memo($id)
+  }
+  set memo($id) 0
+  set driver [driver_inst $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  if {![is_combinational $driver]} {
+    set memo($id) [dict exists $registers [$driver getId]]
+    return $memo($id)
+  }
+  foreach iterm [inputs_of $driver] {
+    if {[$iterm getNet] ne "NULL" && [reaches_registers [$iterm getNet] $registers $memo_name]} {
+      set memo($id) 1
+      break
+    }
+  }
+  return $memo($id)
+}

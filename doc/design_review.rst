@@ -4,7 +4,8 @@ Design review of the PRACH beam-refinement engine
 The plan was reviewed before design work by working concrete cases through it and recomputing its
 budgets. Rows DR1 to DR15 are the faults found in the plan, and rows R2-1 to R2-6 come from a second
 review of the port and register behaviour. Rows RTL-1 and RTL-2 were found while the RTL was
-written, RTL-3 in the first clock tree run, and RTL-4 and RTL-5 in the sign-off run of R1. Each fix is now part of the specification or the interface. No requirement was eased.
+written, RTL-3 in the first clock tree run, RTL-4 and RTL-5 in the sign-off run of R1, and C-1 to C-5 in a review of the closure changes to the
+specification (grid, clock tree, outline). Each fix is now part of the specification or the interface. No requirement was eased.
 
 Bench runs are named by their ``+test`` name. Placement and routing runs are recorded in ``runs/``.
 
@@ -210,3 +211,35 @@ Bench runs are named by their ``+test`` name. Placement and routing runs are rec
      - The count computes both next values from its registers, and ``rpt_tready`` only selects between
        them. Port behaviour is unchanged.
      - trace comparison as for RTL-4, flow run R2
+   * - C-1
+     - serious
+     - Macro inputs need 58 ps of hold at FF with the macro clock about 12 ps early there, and OCV on
+       the two clock branches takes several more, so the inputs could miss by 4 to 8 ps each.
+     - Hold is repaired at FF after the tree and after global routing, with 15 ps in hand at the
+       last repair.
+     - run R2 sign-off: the only hold miss is a scan input (-1.6 ps), no macro pin
+   * - C-2
+     - serious
+     - The drop derivation did not show 2% and the codebook and beam lists draw 3 to 4 mW through one
+       or two M5 straps.
+     - Measured on the final database with the project's stand-in, since the command stops on the
+       locked macro power. A dense M5 grid over those macros is not yet in the flow.
+     - run R2: 1.38% (VDD) and 1.67% (VSS); ``prach_engine:ir:run`` stays pending
+   * - C-3
+     - moderate
+     - The power behind the drop analysis is not tabled, and the small macros draw more from their
+       views than the estimate.
+     - The record of R2 gives the power used (85.3 mW, R1's instance power) and its source.
+     - *Runs R2 and R3* record
+   * - C-4
+     - moderate
+     - M7 straps every 5.4 um take about a quarter of M7's tracks over the bank array for 0.2% of
+       drop.
+     - Kept, since routing over the array stays on M6 and M7 carries little there.
+     - run R2: no router violation, 834 um of north-south M7 over the array
+   * - C-5
+     - minor
+     - The Test section named ``ICGx1`` clock gates while the tree stage makes them ``ICGx4``.
+     - The Test section now says both.
+     - specification text
+

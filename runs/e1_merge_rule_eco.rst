@@ -26,47 +26,59 @@ removed. Only the nets whose pins changed lose their wires.
 Results on R1
 -------------
 
-=========================================  ===========================================
-Item                                       E1 on R1
-=========================================  ===========================================
-Pins changed (simulation or new-register)  112
-New registers                              18 (``merge_parent``, 16 ``det_own``, ``det_own_follows``)
-Cells added / removed (stage log)          489 / 273, against a limit of 400
-Cells moved by legalisation                0 old cells (all locked); new cells moved at most 9 um
-Scan chains                                15 core chains of 661 flops each (659 or 660 before)
-Nets routed again                          873
-Equivalence (``signoff --only equiv``)     fails on 1 of 10,044 registers
-                                           (``g_entry[12].u_entry.hits[3]``)
-Entry-to-entry loop slack, base            +271.5 ps (SS, global-route estimate)
-=========================================  ===========================================
+Timing is at SS (hold at FF as well) on ``estimate_parasitics -global_routing`` from the database's
+routing guides, as the final stage reports it, with ``flow/scripts/eco_loop.tcl``.
+
+==============================================  ==============  ===========================
+Item                                            R1 base         E1 (ECO of R1)
+==============================================  ==============  ===========================
+Pins changed (simulation or new register)                       112
+New registers                                                   18 (``merge_parent``, 16
+                                                                ``det_own``,
+                                                                ``det_own_follows``)
+Cells added / removed / moved (eco_count.tcl)                   489 / 273 / 0, limit 400
+Nets routed again                                               873
+Detailed route violations (iterations 0 to 4)                   2904, 462, 335, 5, 0
+Antenna violations                                              0
+Scan chains (core)                              659 or 660      661 each, 15 chains
+Scan shift simulation                                           PASS, 16 chains
+Entry-to-entry loop slack                       +271.5 ps       +243.5 ps
+Loop slack, ``report_loop_slack``               +0.6 ps         -737.0 ps
+Worst setup slack                               -21.5 ps        -737.0 ps
+Worst hold slack                                +5.0 ps         -44.5 ps
+Equivalence (``signoff --only equiv``)                          1 of 10,044 registers differ
+==============================================  ==============  ===========================
+
+The stage ran 76 minutes at four threads, with a peak of 26.8 GB, most of it in detailed routing.
+An earlier attempt stopped with signal 9 at 26 GB while other runs held the memory.
+
+The worst setup path runs from ``det_own_follows_reg`` to ``g_entry[15].u_entry.hits[2]_reg``
+through the copied priority logic (1963 ps of arrival). The copied cells keep their synthesis sizes
+and sit where legalisation put them, and no timing repair was run, so the one-cycle loop is far
+from its +100 ps target after this ECO. The hold misses are on the new flops' ``SI`` pins, which
+joined their chains with no hold buffer.
 
 The equivalence figure is from the sign-off command run on the placed ECO database against the
-ECO synthesis netlist. It was the guide for the matching, and it failed at every step before the
-last:
+ECO synthesis netlist. It guided the matching, and failed at every step:
 
 - 64 registers, when start words were plain CRCs. CRC is linear, so ``parent[k] ^ ev_parent[k]``
   came out the same for every bit and a compare of four bits was paired with one of seven.
 - 35 and then 19 registers, with 16 and 32 words, because the new priority decides only when a
   high entry matches with its own parent and a lower one with another, which random words seldom
-  set up. Per-bus words and more words helped; treating every pin that a new register reaches as
-  changed cut it to one.
-- 1 register, in the last run: a net of the copied cone is still paired by value with a block net
-  that differs in some rare case.
+  set up. Per-bus words and more words helped, and treating every pin that a new register reaches
+  as changed cut it to one.
+- 1 register in the routed run: a net of the copied cone is still paired by value with a block
+  net that differs in some rare case.
 
 A rectification search (``ECO_RECTIFY=1``), which moves the loads of one block net to one ECO net
-when simulation says that mends every pin it reaches, brought the count to 375 to 393 cells. It was
-wrong on 35 registers, because it relies on simulation alone for the pins it leaves alone, and it is
-off by default.
-
-The first routed attempt stopped ten minutes into detailed routing with signal 9 at 26 GB, while
-other runs held most of the memory. The second reached 30% of the first iteration with 807
-violations at 24.8 GB.
+when simulation says that this mends every pin it reaches, brought the count to 375 to 393 cells.
+It was wrong on 35 registers and is off by default.
 
 Not done
 --------
 
-The ECO database is not equivalent to its netlist, and at 489 cells it is over the limit of 400,
-so ``scripts/eco_count.tcl`` fails on it. Routing, fill, the GDS, the scan shift simulation and the
-loop slack after the ECO were not finished. No hold or setup repair was run. The ``[frozen]``
-table of ``signoff/prach_engine_eco.toml`` was validated but not run, and it does not keep
-placement, since the removed gates have synthesis names that change with every base run.
+The ECO database is not equivalent to its netlist, misses the 400-cell limit (``eco_count.tcl``
+fails on it), and misses setup by 737 ps and hold by 44.5 ps. Timing repair of the touched region
+was not run. The ``[frozen]`` table of ``signoff/prach_engine_eco.toml`` was validated but not run,
+and it does not keep placement, since the removed gates carry synthesis names that change with
+every base run. No full sign-off run was made on the ECO configuration.

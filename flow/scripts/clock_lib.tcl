@@ -9,6 +9,9 @@ set hold_margin_ps 5
 # Run R1 lost up to 12.5 ps of hold on the profile inputs between the global
 # route estimate and extraction, so the last repair keeps that much in hand.
 set route_hold_margin_ps 15
+# Extraction in the flow and in the sign-off command differ by a few ps.
+set routed_setup_margin_ps 5
+set routed_hold_margin_ps 5
 set clock_gate_master ICGx4_ASAP7_75t_R
 set clock_gate_fanout 16
 set clock_gate_diameter_um 20.0

@@ -1,4 +1,4 @@
-# Parasitics of one corner for the hand-off views
+# Parasitics of one corner, for the hand-off views and the routed repair
 source [file dirname [info script]]/lib.tcl
 
 set corner $::env(VIEWS_CORNER)

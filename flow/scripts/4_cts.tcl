@@ -37,6 +37,7 @@ detailed_placement
 clock_tree_synthesis -clk_nets {core_clk beam_clk} -no_insertion_delay -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
+pull_leaf_tree_buffers $tree_pull_um
 estimate_parasitics -placement
 puts "Before leaf stages:"
 report_clock_balance

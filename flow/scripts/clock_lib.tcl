@@ -15,6 +15,7 @@ set routed_hold_margin_ps 5
 set clock_gate_master ICGx4_ASAP7_75t_R
 set clock_gate_fanout 16
 set clock_gate_diameter_um 20.0
+set tree_pull_um 25.0
 set leaf_buffer_masters {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 
 proc is_macro {inst} {
@@ -392,6 +393,48 @@ proc split_by_location {iterms max_count max_diameter} {
   set half [expr {($groups / 2) * [llength $iterms] / $groups}]
   return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_diameter] \
     [split_by_location [lrange $sorted $half end] $max_count $max_diameter]]
+}
+
+# Last tree levels at their sinks
+#
+# The tree builder's branch points that fall on the bank array are pushed
+# into the channels, so a west-edge leaf hung on a 97 um wire from a buffer in
+# the central channel and arrived 70 ps late (run R3). Each buffer of the two
+# lowest levels that sits more than max_um from the centre of its sinks moves
+# there, which puts the long wire on its input, where the load is one pin.
+proc pull_leaf_tree_buffers {max_um} {
+  set moved 0
+  foreach pass {1 2} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^clkbuf_} [$inst getName]]} {
+        continue
+      }
+      set sinks {}
+      set leaf_level 1
+      foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lappend sinks $iterm
+        set name [[$iterm getInst] getName]
+        if {[regexp {^clkbuf_} $name] && ![regexp {^clkbuf_leaf_} $name]} {
+          set leaf_level 0
+        }
+      }
+      if {!$leaf_level || [llength $sinks] == 0} {
+        continue
+      }
+      lassign [group_centre $sinks] x y
+      lassign [$inst getLocation] old_x old_y
+      if {[um [expr {abs($x - $old_x) + abs($y - $old_y)}]] > $max_um} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+      }
+    }
+    detailed_placement
+  }
+  puts "Tree buffers moved to their sinks: $moved"
 }
 
 # Leaf stage for ungated registers

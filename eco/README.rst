@@ -77,3 +77,72 @@ diffs only the nine files listed above against the sources, so that changes to o
 come back reverted. When the base revision changes one of the nine files, the edit starts from a
 fresh copy made by ``eco/apply.sh``, so that the copy holds the base change as well. The patch is not
 edited by hand.
+
+Physical ECO stage
+------------------
+
+``make eco`` synthesises the patched copy (``make eco-synth``) and runs ``flow/scripts/7_eco.tcl`` on
+the base revision's final database. ``make eco-place`` stops the same script after the repair and
+writes ``7_eco_place.odb`` with no detailed route, which is where changes to the stage are judged
+first. The stage reads the ECO netlist into a database of its own and compares every cone end
+(register, clock gate and macro inputs, output ports) of the two netlists.
+
+An end keeps its cone when the two nets have the same structure, or when they are proved equal. Random
+words on the registers, ports and macros only screen the pairs, because a pair that differs on one
+word is known to differ. The proof writes the cones of a batch of pairs as one Verilog module with an
+XOR output for each pair, over the registers, ports and macro outputs that both netlists name alike.
+Yosys turns it into BLIF, and ABC's ``fraig`` (20,000 conflicts a call, 900 s a batch) merges what SAT
+proves equal, so that a proved output becomes the constant 0. Any other result, a time-out included,
+leaves the pair unproved. The same rule holds inside the edit: a net of the block stands in for an
+ECO net only when the two have the same structure or are proved equal or opposite.
+
+The changed pins are mended in two ways. Rectification moves the loads of one block net to a copy of
+one ECO net, which mends every pin that the block net reaches at once. Simulation proposes the pairs,
+and the substitution is proved at every pin of the fan-out before it is made. On the merge rule the
+block net is the old winner of an entry, and its loads take the new winner. The pins that remain are
+followed back through gates of the same family and copied back to proved nets. After the edit every
+changed pin is proved against its ECO net again, and the stage stops if one is not.
+
+The new registers join the nearest leaf net of their clock and one of the shortest scan chains of
+their clock. Within those chains the place costs its detour, plus 50 um for each neighbour on another
+leaf net, since the skew to it would need hold buffers on the shift path. New cells are legalised with
+every other cell locked. The repair then holds every other cell and every net that reaches no new cell
+(``dont_touch``), and may only size and buffer.
+
+Results on run R2
+~~~~~~~~~~~~~~~~~
+
+Figures of the development run on R2's final database (``make eco-place``, four threads, 11 minutes
+and 4.0 GB up to the repair), with SS and FF timing on ``estimate_parasitics -global_routing``
+before the repair.
+
+=============================================  ==========================================
+Item                                           ECO of R2, before repair
+=============================================  ==========================================
+Cone ends alike by structure                   8,894
+Cone ends proved equal                         3,977 (3,460 distinct pairs, 59 s)
+Changed pins                                   112 (``hits``, ``use_plain``,
+                                               ``use_after_hit`` and ``took`` of 16 entries)
+Nets rectified                                 16
+Cells added / removed / moved                  397 / 117 / 0 (``eco_count.tcl``, limit 400)
+Equivalence (``signoff --only equiv``)         PASS, 6 of 6 items
+Scan chains                                    661 or 662, 15 core chains
+Scan shift simulation                          PASS, 16 chains
+Loop slack, ``report_loop_slack``              -751.5 ps (base +114.4 ps)
+Worst hold slack                               +6.5 ps
+=============================================  ==========================================
+
+Of the 397 cells, 18 are the new registers and 118 are the new priority of the first entry, which
+the other entries share. The rest are the winners of the other entries and the update logic of the
+pins that no proved rectification reached.
+
+The loop is far from its target. The copied priority keeps its synthesis sizes, and it loads block
+drivers that were sized for fewer loads (an ``INVx1`` of ``allocated_q`` takes 325 ps on the worst
+path). A repair limited to sizing and buffering the new cells, with the flow's 120 ps loop margin on
+the loop registers, took the worst slack on placement parasitics from -854 ps to -558 ps in its first
+1,200 iterations, with 165 cells resized and 93 buffers added. Run to its end, the setup repair left
+-363.7 ps (margin included) with 88 buffers, and the hold repair that follows stopped with RSZ-3009
+(``insert_buffer`` failed on the ``QN`` of a new ``det_own`` register), so ``make eco-place`` does not
+yet complete. The buffers alone put the ECO over the
+count, so the timing of this ECO is still open, and the stage has not yet been run to a detailed route
+on R2.

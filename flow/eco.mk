@@ -12,7 +12,7 @@ ECO_BASE_ODB := $(FLOW_DIR)/6_final.odb
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_LIMIT := 400
 
-.PHONY: eco eco-synth eco-checks eco-signoff
+.PHONY: eco eco-place eco-synth eco-checks eco-signoff
 
 eco: $(ECO_FLOW_DIR)/7_eco.odb
 eco-synth: $(ECO_NETLIST)
@@ -33,16 +33,24 @@ $(ECO_NETLIST): $(BUILD)/eco/synth.sha
 
 # ECO stage
 $(ECO_FLOW_DIR)/7_eco.sha: $(ECO_NETLIST) $(ECO_BASE_ODB) FORCE
-	@flow/stamp.sh $@ "$$(openroad -version)" $(ECO_NETLIST) $(ECO_BASE_ODB) flow/scripts/7_eco.tcl \
+	@flow/stamp.sh $@ "$$(openroad -version) $$(yosys -V)" $(ECO_NETLIST) $(ECO_BASE_ODB) flow/scripts/7_eco.tcl \
 	  flow/scripts/eco_lib.tcl flow/scripts/eco_netlist.tcl flow/scripts/clock_lib.tcl $(SHARED_SCRIPTS) \
 	  $(ECO_SRC)/$(SDC_FUNC) flow/config.mk
 
+ECO_RUN = BUILD_DIR=$(ECO_FLOW_DIR) ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_NETLIST=$(ECO_NETLIST) ECO_LIMIT=$(ECO_LIMIT) \
+  SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) SDC_SHIFT=$(ECO_SRC)/$(SDC_SHIFT)
+
 $(ECO_FLOW_DIR)/7_eco.odb: $(ECO_FLOW_DIR)/7_eco.sha
 	mkdir -p $(ECO_FLOW_DIR)/logs
-	BUILD_DIR=$(ECO_FLOW_DIR) ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_NETLIST=$(ECO_NETLIST) ECO_LIMIT=$(ECO_LIMIT) \
-	  SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) SDC_SHIFT=$(ECO_SRC)/$(SDC_SHIFT) \
-	  openroad -no_init -exit -threads $(THREADS) flow/scripts/7_eco.tcl 2>&1 | tee $(ECO_FLOW_DIR)/logs/7_eco.log
+	$(ECO_RUN) openroad -no_init -exit -threads $(THREADS) flow/scripts/7_eco.tcl 2>&1 | tee $(ECO_FLOW_DIR)/logs/7_eco.log
 	test -f $@
+
+# The edit, placement and repair alone, up to 7_eco_place.odb, with no
+# detailed route
+eco-place: $(ECO_NETLIST) $(ECO_BASE_ODB)
+	mkdir -p $(ECO_FLOW_DIR)/logs
+	$(ECO_RUN) ECO_PLACE_ONLY=1 openroad -no_init -exit -threads $(THREADS) flow/scripts/7_eco.tcl 2>&1 | tee $(ECO_FLOW_DIR)/logs/7_eco_place.log
+	test -f $(ECO_FLOW_DIR)/7_eco_place.odb
 
 # Checks of the ECO database: the cell count against the base, the loop's
 # slack on both, and the scan shift simulation

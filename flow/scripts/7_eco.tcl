@@ -5,7 +5,6 @@ source [file dirname [info script]]/eco_lib.tcl
 
 set base_odb $::env(ECO_BASE_ODB)
 set eco_limit $::env(ECO_LIMIT)
-set rectify [expr {[info exists ::env(ECO_RECTIFY)] ? $::env(ECO_RECTIFY) : 0}]
 
 # ECO netlist
 set netlist_odb $build_dir/7_eco_netlist.odb
@@ -32,10 +31,10 @@ set_global_routing_layer_adjustment $signal_bottom_layer-$signal_top_layer 0.25
 
 # Cone ends that differ
 #
-# Each register, clock gate, macro or output pin whose net behaves otherwise
-# in the ECO netlist takes that net's cone, and so does every pin that the new
-# registers reach, since random words seldom set up the rare cases that the
-# new logic decides. The sign-off equivalence check proves the result.
+# An end pin keeps its cone when its net has the same structure in both
+# netlists or is proved equal to the ECO net. Random words only screen the
+# pairs, since a pair that differs on one word is known to differ. Every pin
+# that the new registers reach changes.
 read_cell_functions [lsearch -all -inline -regexp $::env(LIB_SLOW) {_(AO|OA|SIMPLE|INVBUF)_RVT_SS_}]
 array set base_cache {}
 array set eco_cache {}
@@ -75,21 +74,33 @@ foreach inst $new_registers {
   dict set new_register_ids [$inst getId] 1
 }
 array set reaches_new {}
+set structural 0
+set candidates {}
 foreach item [cone_ends $eco_block] {
   lassign $item name eco_term
   if {![dict exists $base_ends $name]} {
     continue
   }
   set eco_net [$eco_term getNet]
-  set eco_value [net_value $eco_net eco_sim]
   set reaches [reaches_registers $eco_net $new_register_ids reaches_new]
   foreach term [dict get $base_ends $name] {
     set net [$term getNet]
-    if {$reaches || [net_value $net base_sim] ne $eco_value} {
+    if {$reaches || [net_value $net base_sim] ne [net_value $eco_net eco_sim]} {
       lappend changed [list $name $term $eco_net]
+    } elseif {[net_number $net base_cache] == [net_number $eco_net eco_cache]} {
+      incr structural
+    } else {
+      lappend candidates [list $name $term $eco_net]
     }
   }
 }
+set results [prove_pairs [lmap item $candidates {list [[lindex $item 1] getNet] [lindex $item 2] 0}]]
+foreach item $candidates proved $results {
+  if {!$proved} {
+    lappend changed $item
+  }
+}
+puts "ECO: cone ends $structural alike by structure, [expr {[llength $candidates] - [llength [lsearch -all $results 0]]}] of [llength $candidates] proved equal"
 set new_registers [lsort -unique $new_registers]
 set removed_registers {}
 foreach inst [$block getInsts] {
@@ -161,9 +172,8 @@ foreach eco_inst $new_registers {
 # maps to that block's net, taken before any repair buffer; one with the
 # opposite value gets an inverter. Every other net, and every net that a new
 # register reaches, is copied with its driver, and so on back to mapped nets.
-proc base_net_for {nets} {
-  set best ""
-  set best_rank 9
+proc ranked_nets {nets} {
+  set ranked {}
   foreach net $nets {
     if {[dict exists $::modified [$net getId]]} {
       continue
@@ -178,12 +188,24 @@ proc base_net_for {nets} {
     } else {
       set rank 3
     }
-    if {$rank < $best_rank} {
-      set best $net
-      set best_rank $rank
+    lappend ranked [list $rank $net]
+  }
+  return [lmap item [lsort -integer -index 0 $ranked] {lindex $item 1}]
+}
+
+proc base_net_for {nets} {
+  return [lindex [ranked_nets $nets] 0]
+}
+
+# The best of a few nets of equal value that is proved to match the ECO net
+proc proved_net_for {eco_net nets opposite} {
+  set nets [lrange [ranked_nets $nets] 0 3]
+  foreach net $nets proved [prove_pairs [lmap net $nets {list $net $eco_net $opposite}]] {
+    if {$proved} {
+      return $net
     }
   }
-  return $best
+  return ""
 }
 
 proc add_cell {master_name} {
@@ -210,10 +232,10 @@ proc copy_net {eco_net} {
     set net [base_net_for [dict get $base_numbers $number]]
   }
   if {$net eq "" && [dict exists $base_values $value] && ![reaches_registers $eco_net $::new_register_ids reaches_new]} {
-    set net [base_net_for [dict get $base_values $value]]
+    set net [proved_net_for $eco_net [dict get $base_values $value] 0]
   }
   if {$net eq "" && [dict exists $base_values [complement $value]] && ![reaches_registers $eco_net $::new_register_ids reaches_new]} {
-    set source [base_net_for [dict get $base_values [complement $value]]]
+    set source [proved_net_for $eco_net [dict get $base_values [complement $value]] 1]
   }
   if {$net ne ""} {
   } elseif {$source ne ""} {
@@ -293,7 +315,9 @@ proc align {term eco_net} {
   global old_nets
   set net [$term getNet]
   if {[net_value $net base_sim] eq [net_value $eco_net eco_sim]
-      && ![reaches_registers $eco_net $::new_register_ids reaches_new]} {
+      && ![reaches_registers $eco_net $::new_register_ids reaches_new]
+      && ([net_number $net base_cache] == [net_number $eco_net eco_cache]
+          || [lindex [prove_pairs [list [list $net $eco_net 0]]] 0])} {
     return
   }
   set base_net [behind_buffers $net]
@@ -332,27 +356,19 @@ foreach item [cone_ends $eco_block] {
   dict set eco_end_nets $name [$eco_term getNet]
 }
 set old_nets {}
-set pending $changed
+set mended [dict create]
 set rectified 0
-while {[llength $pending] > 0} {
-  set pending [lassign $pending item]
-  lassign $item name term eco_net
-  if {[string match "port *" $name]} {
-    utl::error FLW 75 "ECO changes the output $name, which this script does not rewire"
-  }
-  if {[net_value [$term getNet] base_sim] eq [net_value $eco_net eco_sim]
-      && ![reaches_registers $eco_net $new_register_ids reaches_new]} {
-    continue
-  }
-  set before [llength $added]
-  set found ""
-  if {$rectify} {
-    set found [find_rectification $term $eco_net $eco_end_nets]
-  }
-  if {$found eq ""} {
-    align $term $eco_net
-  } else {
+
+# A copy made for one pin gives the next pins new nets to rectify at, so the
+# two steps take turns pin by pin rather than in separate passes.
+proc rectify {term eco_net} {
+  global eco_end_nets modified old_nets touched mended rectified base_sim
+  foreach found [find_rectification $term $eco_net $eco_end_nets] {
     lassign $found net eco_candidate opposite cone fixed
+    set pairs [lmap pin $fixed {list [[lindex $pin 1] getNet] [dict get $eco_end_nets [lindex $pin 0]] 0}]
+    if {![prove_substitution $net $eco_candidate $opposite $pairs]} {
+      continue
+    }
 
     # The copy must not take nets that the change feeds, or it closes a loop.
     foreach id [dict keys $cone] {
@@ -380,18 +396,46 @@ while {[llength $pending] > 0} {
     }
     foreach {id value} $values {
       set base_sim($id) $value
-      dict set modified $id 1
     }
     dict set modified [$net getId] 1
     lappend old_nets $net
     lappend touched $new
+    foreach pin $fixed {
+      dict set mended [lindex $pin 1] 1
+    }
     incr rectified
+    return "rectified at [$net getName], [llength $fixed] pins"
+  }
+  return ""
+}
+
+foreach item $changed {
+  lassign $item name term eco_net
+  if {[string match "port *" $name]} {
+    utl::error FLW 75 "ECO changes the output $name, which this script does not rewire"
+  }
+  if {[dict exists $mended $term]} {
+    continue
+  }
+  set before [llength $added]
+  set how [rectify $term $eco_net]
+  if {$how eq ""} {
+    align $term $eco_net
+    set how copied
   }
   if {[info exists ::env(ECO_VERBOSE)]} {
-    puts "  $name: [expr {[llength $added] - $before}] cells[expr {$found eq {} ? {} : {, rectified}}]"
+    puts "  $name: [expr {[llength $added] - $before}] cells, $how"
   }
 }
 puts "ECO: $rectified nets rectified"
+
+# Every changed pin must now be proved equal to its ECO net.
+set results [prove_batch [lmap item $changed {list [[lindex $item 1] getNet] [lindex $item 2] 0}]]
+set unproved [lsearch -all $results 0]
+if {[llength $unproved] > 0} {
+  utl::error FLW 82 "[llength $unproved] changed pins are not proved equal after the edit, such as [lindex $changed [lindex $unproved 0] 0]"
+}
+puts "ECO: all [llength $changed] changed pins proved equal after the edit"
 
 # Dead logic
 #
@@ -486,21 +530,27 @@ if {[llength $unplaced] > 0} {
   utl::error FLW 77 "[llength $unplaced] new cells connect to no placed cell"
 }
 
-set new_ids [dict create]
-foreach inst $added {
-  dict set new_ids [$inst getId] 1
-}
-set statuses [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $new_ids [$inst getId]]} {
-    dict set statuses [$inst getId] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
+# Only the new cells move, with every other cell locked.
+proc place_new_cells {} {
+  global block added
+  set new_ids [dict create]
+  foreach inst $added {
+    dict set new_ids [$inst getId] 1
+  }
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_ids [$inst getId]]} {
+      dict set statuses [$inst getId] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {id status} $statuses {
+    [odb::dbInst_getInst $block $id] setPlacementStatus $status
   }
 }
-detailed_placement
-dict for {id status} $statuses {
-  [odb::dbInst_getInst $block $id] setPlacementStatus $status
-}
+
+place_new_cells
 check_placement -verbose
 
 # Clock and scan enable
@@ -552,77 +602,185 @@ foreach id [dict keys $clock_leaves] {
 
 # Scan
 #
-# Each new register joins the shortest chain of its clock, before the chain
-# element that makes the smallest detour.
+# Each new register joins one of the shortest chains of its clock, so that
+# the chains stay within one flop of each other. The place in the chain costs
+# its detour, and a neighbour on another leaf net of the clock costs 50 um
+# more, since the skew to it would need hold buffers on the shift path.
 set chains [scan_chains $block]
+set leaf_penalty [dbu 50]
 foreach inst $added {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
   set clock [clock_source [$inst findITerm CLK]]
+  set leaf [[$inst findITerm CLK] getNet]
+  set here [inst_centre $inst]
   set shortest ""
   dict for {chain flops} $chains {
     if {[llength $flops] > 0 && [clock_source [[lindex $flops 0] findITerm CLK]] eq $clock
-        && ($shortest eq "" || [llength $flops] < [llength [dict get $chains $shortest]])} {
-      set shortest $chain
+        && ($shortest eq "" || [llength $flops] < $shortest)} {
+      set shortest [llength $flops]
     }
   }
   if {$shortest eq ""} {
     utl::error FLW 78 "no scan chain on clock $clock"
   }
-  set flops [dict get $chains $shortest]
-  set here [inst_centre $inst]
-  set points [list [bterm_centre [find_port "scan_in\[$shortest\]"]]]
-  foreach flop $flops {
-    lappend points [inst_centre $flop]
-  }
-  lappend points [bterm_centre [find_port "scan_out\[$shortest\]"]]
-  set best 0
-  set best_detour ""
-  for {set position 0} {$position <= [llength $flops]} {incr position} {
-    set before [lindex $points $position]
-    set after [lindex $points [expr {$position + 1}]]
-    set detour [expr {[distance $before $here] + [distance $here $after] - [distance $before $after]}]
-    if {$best_detour eq "" || $detour < $best_detour} {
-      set best $position
-      set best_detour $detour
+  set best ""
+  dict for {chain flops} $chains {
+    if {[llength $flops] != $shortest || [clock_source [[lindex $flops 0] findITerm CLK]] ne $clock} {
+      continue
+    }
+    set points [list [list [bterm_centre [find_port "scan_in\[$chain\]"]] ""]]
+    foreach flop $flops {
+      lappend points [list [inst_centre $flop] [[$flop findITerm CLK] getNet]]
+    }
+    lappend points [list [bterm_centre [find_port "scan_out\[$chain\]"]] ""]
+    for {set position 0} {$position <= [llength $flops]} {incr position} {
+      lassign [lindex $points $position] before before_leaf
+      lassign [lindex $points [expr {$position + 1}]] after after_leaf
+      set cost [expr {[distance $before $here] + [distance $here $after] - [distance $before $after]}]
+      foreach neighbour [list $before_leaf $after_leaf] {
+        if {$neighbour ne "" && $neighbour ne $leaf} {
+          set cost [expr {$cost + $leaf_penalty}]
+        }
+      }
+      if {$best eq "" || $cost < $best_cost} {
+        set best [list $chain $position]
+        set best_cost $cost
+      }
     }
   }
-  if {$best < [llength $flops]} {
-    set successor [[lindex $flops $best] findITerm SI]
+  lassign $best chain position
+  set flops [dict get $chains $chain]
+  if {$position < [llength $flops]} {
+    set successor [[lindex $flops $position] findITerm SI]
   } else {
-    set successor [find_port "scan_out\[$shortest\]"]
+    set successor [find_port "scan_out\[$chain\]"]
   }
   set shift_net [$successor getNet]
   $successor disconnect
   [$inst findITerm SI] connect $shift_net
   $successor connect [[$inst findITerm QN] getNet]
   lappend touched $shift_net
-  dict set chains $shortest [linsert $flops $best $inst]
-  puts "ECO register [$inst getName] joins scan chain $shortest at position [expr {$best + 1}] of [expr {[llength $flops] + 1}]"
+  dict set chains $chain [linsert $flops $position $inst]
+  puts "ECO register [$inst getName] joins scan chain $chain at position [expr {$position + 1}] of [expr {[llength $flops] + 1}]"
 }
 set lengths [lmap chain [dict keys $chains] {llength [dict get $chains $chain]}]
 puts "Scan chain lengths: $lengths"
 
-# Routing
+# Global route of the touched nets
 #
 # Only the nets whose pins changed lose their wires and are routed again.
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      lappend touched [$iterm getNet]
+proc touched_nets {} {
+  global added touched
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
 }
-set touched [lsort -unique $touched]
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "ECO nets routed again: [llength $touched]"
+
+touched_nets
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
+estimate_parasitics -global_routing
+report_loop_slack 7_eco_placed
+report_worst_slack -max
+report_worst_slack -min
+write_db $build_dir/7_eco_edit.odb
+
+# Repair of the touched region
+#
+# Only the ECO's own cells may be resized, and only nets that reach them may
+# be buffered, so that the repair stays inside the count and the rest of the
+# block keeps its routed timing.
+set new_ids [dict create]
+foreach inst $added {
+  dict set new_ids [$inst getId] 1
+}
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_ids [$inst getId]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  set free 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $new_ids [[$iterm getInst] getId]]} {
+      set free 1
+      break
+    }
+  }
+  if {!$free && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set known [lmap inst [$block getInsts] {$inst getId}]
+
+# The repair runs on placement parasitics: inside an incremental global
+# route it stopped with GRT-0183 on a touched net. Buffer removal, cloning and
+# pin swaps would connect held nets, so only sizing and buffering are used.
+set repair_moves {-sequence sizeup,buffer -skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
+estimate_parasitics -placement
+reserve_loop_margin
+repair_timing -setup -hold -hold_margin $route_hold_margin_ps -repair_tns 100 {*}$repair_moves
+read_sdc $::env(SDC_SHIFT)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $route_hold_margin_ps {*}$repair_moves
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+set known_ids [dict create]
+foreach id $known {
+  dict set known_ids $id 1
+}
+set repair_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $known_ids [$inst getId]]} {
+    lappend added $inst
+    incr repair_cells
+  }
+}
+puts "ECO cells: $repair_cells added by repair, [llength $added] added in all"
+if {[llength $added] > $eco_limit} {
+  utl::warn FLW 81 "[llength $added] cells added, over the limit of $eco_limit"
+}
+global_route -start_incremental
+place_new_cells
+check_placement -verbose
+touched_nets
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_loop_slack 7_eco
+report_worst_slack -max
+report_worst_slack -min
+write_db $build_dir/7_eco_place.odb
+if {[info exists ::env(ECO_PLACE_ONLY)] && $::env(ECO_PLACE_ONLY)} {
+  exit
+}
+
+# Detailed route
+puts "ECO nets routed again: [llength $touched]"
 detailed_route -output_drc $report_dir/7_eco_drc.rpt -output_maze $build_dir/maze.log -verbose 1
 check_antennas -report_file $report_dir/7_eco_antennas.rpt
 

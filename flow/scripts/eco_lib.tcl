@@ -263,9 +263,10 @@ proc find_port_quiet {name} {
 set sim_words 48
 set sim_mask [expr {(1 << 62) - 1}]
 set cell_functions [dict create]
+set cell_function_text [dict create]
 
 proc read_cell_functions {libs} {
-  global cell_functions
+  global cell_functions cell_function_text
   foreach lib $libs {
     set channel [open $lib rb]
     set data [read $channel]
@@ -282,6 +283,7 @@ proc read_cell_functions {libs} {
       } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
       } elseif {$cell ne "" && $pin ne "" && [regexp {^\s*function\s*:\s*"([^"]*)"} $line -> function]} {
         dict set cell_functions $cell $pin [function_lambda $function]
+        dict set cell_function_text $cell $pin $function
       }
     }
   }
@@ -419,17 +421,18 @@ proc value_is_telling {value} {
   return [expr {$ones >= 16 && $ones <= $total - 16}]
 }
 
-# Rectification
-#
-# A changed pin is best mended where the change enters its cone: if one net
-# of the block, given the value of some net of the ECO netlist, makes every
-# pin in its fan-out agree with the ECO netlist, only that net's loads move
-# to a copy of the ECO net. Candidates are tried by simulation.
-
 proc is_combinational {inst} {
   set master [$inst getMaster]
   return [expr {![$master isBlock] && ![is_register_master $master]}]
 }
+
+# Rectification
+#
+# A changed pin is best mended where the change enters its cone: when one net
+# of the block, given the function of one ECO net, makes every pin in its
+# fan-out agree with the ECO netlist, only that net's loads move to a copy of
+# the ECO net. Simulation proposes the pairs, and the substitution is proved
+# at every pin of the fan-out before it is made.
 
 # Nets in the combinational fan-out of a net, up to limit nets, or "" if more
 proc fanout_cone {net limit} {
@@ -535,25 +538,27 @@ proc masked {value mask} {
   return [lmap word $value bits $mask {expr {$word & $bits}}]
 }
 
-# The block's net and ECO net that mend a changed pin, with the sense of the
-# ECO net and the pins that the change then fixes; "" if none is found.
+# Block nets and ECO nets that mend a changed pin by simulation, each with
+# the sense of the ECO net, the fan-out cone and the pins that it reaches,
+# best first. Random words seldom reach the new priority of a high entry, so
+# every ECO net that the new registers reach is a candidate, and each must
+# still be proved before it is used.
 proc find_rectification {term eco_net eco_ends} {
   global sim_mask modified
   set target [net_value $eco_net eco_sim]
   set current [net_value [$term getNet] base_sim]
   set diff [lmap a $target b $current {expr {$a ^ $b}}]
-  set best ""
-  set best_score 0
+  set found {}
   array set cost_memo {}
   set candidates {}
   foreach eco_candidate [concat [list $eco_net] [fanin_nets $eco_net 8]] {
-    set value [net_value $eco_candidate eco_sim]
-    if {[value_is_telling $value]} {
+    if {[reaches_registers $eco_candidate $::new_register_ids reaches_new]} {
+      set value [net_value $eco_candidate eco_sim]
       lappend candidates [list $eco_candidate $value 0] [list $eco_candidate [complement $value] 1]
     }
   }
   foreach net [concat [list [$term getNet]] [fanin_nets [$term getNet] 6]] {
-    if {[dict exists $modified [$net getId]] || [driver_inst $net] eq "" || ![value_is_telling [net_value $net base_sim]]} {
+    if {[dict exists $modified [$net getId]] || [driver_inst $net] eq ""} {
       continue
     }
     set cone [fanout_cone $net 600]
@@ -590,21 +595,19 @@ proc find_rectification {term eco_net eco_ends} {
           set agree 0
           break
         }
-        if {[net_value [$pin getNet] base_sim] ne $eco_value} {
+        if {[net_value [$pin getNet] base_sim] ne $eco_value
+            || [reaches_registers [dict get $eco_ends $name] $::new_register_ids reaches_new]} {
           incr changed_pins
         }
-        lappend fixed $pin
+        lappend fixed [list $name $pin]
       }
       if {$agree} {
         set score [expr {100 * $changed_pins - [copy_cost $eco_candidate cost_memo] - $inverted}]
-        if {$best eq "" || $score > $best_score} {
-          set best [list $net $eco_candidate $inverted $cone $fixed]
-          set best_score $score
-        }
+        lappend found [list $score $net $eco_candidate $inverted $cone $fixed]
       }
     }
   }
-  return $best
+  return [lmap item [lrange [lsort -integer -decreasing -index 0 $found] 0 7] {lrange $item 1 end}]
 }
 
 # Cells that copy_net would add for an ECO net
@@ -638,6 +641,8 @@ proc copy_cost {eco_net memo_name} {
 }
 
 # Whether an ECO net depends on one of the given registers through logic
+
+# Whether an ECO net depends on one of the given registers through logic
 proc reaches_registers {net registers memo_name} {
   upvar #0 $memo_name memo
   set id [$net getId]
@@ -660,4 +665,180 @@ proc reaches_registers {net registers memo_name} {
     }
   }
   return $memo($id)
+}
+
+# Proof
+#
+# A net of the block stands in for a net of the ECO netlist only when the two
+# are proved equal, or opposite, over the registers, ports and macros, which
+# both netlists name alike. A batch of pairs is written as one module with an
+# XOR output for each pair, and ABC's fraig merges what SAT proves equal, so a
+# proved output becomes the constant 0. A pair that runs out of conflicts or
+# time stays unproved and is not used.
+set proof_conflicts 20000
+set proof_seconds 900
+set proof_runs 0
+set proof_opens 0
+set proof_override [dict create]
+array set proof_cache {}
+
+proc proof_key {net eco_net opposite} {
+  return "[$net getId],[$eco_net getId],$opposite"
+}
+
+# Verilog wire of a net of one side (b for the block, e for the ECO netlist),
+# writing its cone into proof_lines
+proc proof_wire {net side} {
+  global proof_done proof_lines proof_inputs cell_function_text
+  if {$net eq "NULL"} {
+    set cut "$side open [incr ::proof_opens]"
+    dict set proof_inputs $cut "c\[[dict size $proof_inputs]\]"
+    return [dict get $proof_inputs $cut]
+  }
+  set wire $side[$net getId]
+  if {[info exists proof_done($wire)]} {
+    return $wire
+  }
+  set proof_done($wire) 1
+  if {$side eq "b" && [dict exists $::proof_override [$net getId]]} {
+    lassign [dict get $::proof_override [$net getId]] eco_net opposite
+    set source [proof_wire $eco_net e]
+    lappend proof_lines "  wire $wire;" "  assign $wire = [expr {$opposite ? "~$source" : $source}];"
+    return $wire
+  }
+  set cut ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set cut "port [plain_name [$bterm getName]]"
+    }
+  }
+  set driver ""
+  if {$cut eq ""} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      set cut "$side undriven [$net getId]"
+    }
+  }
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set pin [[$driver getMTerm] getName]
+    regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} cell
+    if {[$master isBlock] || [is_register_master $master]} {
+      set cut "cell [plain_name [$inst getName]]/$pin"
+    } elseif {![dict exists $cell_function_text $cell $pin]} {
+      set cut "$side cell [$inst getId]/$pin"
+    } else {
+      set function [string trim [dict get $cell_function_text $cell $pin]]
+      if {$function in {0 1}} {
+        set expression "1'b$function"
+      } else {
+        set map [dict create]
+        foreach name [lsort -unique [regexp -all -inline {[A-Za-z][A-Za-z0-9]*} $function]] {
+          dict set map $name [proof_wire [[$inst findITerm $name] getNet] $side]
+        }
+        regsub -all {[A-Za-z][A-Za-z0-9]*} $function {[dict get $map &]} expression
+        set expression [string map {! ~ * & + |} [subst -nobackslashes -novariables $expression]]
+      }
+      lappend proof_lines "  assign $wire = $expression;"
+    }
+  }
+  if {$cut ne ""} {
+    if {![dict exists $proof_inputs $cut]} {
+      dict set proof_inputs $cut "c\[[dict size $proof_inputs]\]"
+    }
+    lappend proof_lines "  assign $wire = [dict get $proof_inputs $cut];"
+  }
+  lappend proof_lines "  wire $wire;"
+  return $wire
+}
+
+# Proves a list of {block_net eco_net opposite} and returns a 1 or 0 for each
+proc prove_pairs {pairs} {
+  global proof_cache
+  set todo {}
+  foreach pair $pairs {
+    set key [proof_key {*}$pair]
+    if {![info exists proof_cache($key)]} {
+      set proof_cache($key) 0
+      lappend todo $pair
+    }
+  }
+  if {[llength $todo] > 0} {
+    foreach pair $todo proved [prove_batch $todo] {
+      set proof_cache([proof_key {*}$pair]) $proved
+    }
+  }
+  return [lmap pair $pairs {set proof_cache([proof_key {*}$pair])}]
+}
+
+# Proves pairs with one block net standing for a copy of an ECO net
+proc prove_substitution {net eco_net opposite pairs} {
+  set ::proof_override [dict create [$net getId] [list $eco_net $opposite]]
+  set results [prove_batch $pairs]
+  set ::proof_override [dict create]
+  return [expr {[llength $pairs] > 0 && [lsearch $results 0] < 0}]
+}
+
+proc prove_batch {pairs} {
+  global proof_lines proof_inputs proof_done proof_runs proof_conflicts proof_seconds build_dir
+  set proof_lines {}
+  set proof_inputs [dict create]
+  array unset proof_done
+  set outputs {}
+  foreach pair $pairs {
+    lassign $pair net eco_net opposite
+    set left [proof_wire $net b]
+    set right [proof_wire $eco_net e]
+    lappend outputs "$left ^ [expr {$opposite ? "~$right" : $right}]"
+  }
+  file mkdir $build_dir/proof
+  set stem $build_dir/proof/batch_[incr proof_runs]
+  set channel [open $stem.v w]
+  puts $channel "module eco_proof (input \[[expr {max(1, [dict size $proof_inputs]) - 1}]:0\] c, output \[[expr {[llength $outputs] - 1}]:0\] p);"
+  puts $channel [join [lsearch -all -inline $proof_lines "  wire *"] \n]
+  puts $channel [join [lsearch -all -inline -not $proof_lines "  wire *"] \n]
+  set index 0
+  foreach output $outputs {
+    puts $channel "  assign p\[$index\] = $output;"
+    incr index
+  }
+  puts $channel "endmodule"
+  close $channel
+
+  set start [clock seconds]
+  set failed [catch {
+    exec yosys -q -p "read_verilog $stem.v; hierarchy -top eco_proof; proc; techmap; opt_clean; write_blif $stem.blif"
+    exec timeout $proof_seconds yosys-abc -c "read_blif $stem.blif; strash; fraig -C $proof_conflicts; write_blif $stem.out.blif" > $stem.abc.log
+  } message]
+  if {$failed} {
+    puts "ECO proof: batch [file tail $stem] of [llength $pairs] pairs failed ($message)"
+    # A batch that runs out of time is split, so that one hard pair does not
+    # leave the others unproved.
+    if {[llength $pairs] > 1 && [clock seconds] - $start >= $proof_seconds} {
+      set half [expr {[llength $pairs] / 2}]
+      return [concat [prove_batch [lrange $pairs 0 [expr {$half - 1}]]] [prove_batch [lrange $pairs $half end]]]
+    }
+    return [lrepeat [llength $pairs] 0]
+  }
+
+  set channel [open $stem.out.blif]
+  set lines [split [read $channel] \n]
+  close $channel
+  set results [lrepeat [llength $pairs] 0]
+  for {set line 0} {$line < [llength $lines] - 1} {incr line} {
+    if {[regexp {^\.names p\[([0-9]+)\]$} [string trim [lindex $lines $line]] -> index]
+        && [string trim [lindex $lines [expr {$line + 1}]]] eq "0"} {
+      lset results $index 1
+    }
+  }
+  set proved [llength [lsearch -all $results 1]]
+  if {[llength $pairs] > 20} {
+    puts "ECO proof: [file tail $stem], $proved of [llength $pairs] pairs proved, [dict size $proof_inputs] inputs, [expr {[clock seconds] - $start}] s"
+  }
+  return $results
 }

@@ -97,8 +97,9 @@ early-synth: $(NETLIST)
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb --out $(BUILD)/signoff_early -j $(THREADS)
 
-# The full sign-off run, then the project's own checks of what it does not
-# judge. Both always run; the target fails if either fails.
+# The full sign-off run of the base revision and the project's own checks of
+# what it does not judge, then the same for the merge-rule ECO revision. All
+# parts always run; the target fails if any fails.
 SIGNOFF_OUT := $(BUILD)/signoff
 CHECKS_DIR := $(BUILD)/checks
 SCAN_SHIFT_DIR := $(BUILD)/scan_shift
@@ -107,6 +108,7 @@ signoff: $(FLOW_DIR)/6_final.odb $(NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) --record -j $(THREADS) || status=$$?; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 checks: $(FLOW_DIR)/6_final.odb

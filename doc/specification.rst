@@ -830,6 +830,14 @@ buffer of their own, sized from ``BUFx2`` to ``BUFx6f`` so that it takes about a
 stage. On run R2's tree this moved the ungated registers from 44 ps ahead of the gated ones to 10 ps
 ahead. The hypothesis entry registers stay ungated.
 
+The tree builder puts its branch points on an H-tree, and those that fall on the bank array are
+pushed into the nearest channel. In run R3 a west-edge leaf buffer hung on a 97 um wire from a
+last-level buffer in the central channel, which cost 71 ps on that wire alone. After the tree is
+built, every buffer of the two lowest levels that sits more than 25 um from the centre of its sinks is
+moved there, so that the long wire is on its input and carries one pin. On R3's tree this took the
+worst port register from 95 ps to 62 ps after the mean (placement estimates) and left the mean as it
+was.
+
 The SRAM clock pins are taken off before the tree is built and hung on an upper level of the register
 tree, so that they arrive about 40 ps ahead of the registers that drive the macro inputs at SS, and
 about 22 ps at FF. Every macro input needs 50 ps of hold. With 8 ps of uncertainty the data must stay
@@ -895,6 +903,11 @@ The same under the 5% late derate (711 / 1.05)                   677
 So about 680 ps of logic and wire fit at placement, and (841 - 100) / 1.05 = 706 ps after routing. The
 30 ps between the two reserves is what routing may add to the loop's wires. The 100 ps kept after
 routing is for the later merge rule.
+
+After detailed routing the flow extracts the wires and repairs once more against the extracted
+parasitics. Setup is repaired by sizing and Vt swap only, so that every net keeps its extracted wire,
+and hold by delay buffers, both with 5 ps in hand because the flow's extraction and the sign-off
+command's are not the same tool. Only the nets of the changed cells are routed again.
 
 Vt use follows the radio unit's leakage budget. Flops and clock buffers are RVT, logic is RVT and LVT,
 and SLVT goes only where repair needs it, at most 32% of the cells and planned at 25%.

@@ -46,3 +46,4 @@ Records:
 - *Project checks seen to fail*
 - *Run L1: the plan form of the hypothesis loop*
 - *Runs R2 and R3: closure of R1's misses*
+- *Trials C2: port registers and the tree's last levels*

@@ -21,6 +21,9 @@ R1   018b7c4      GDS and sign-off (**)     -18.4     -0.195      -7.5  0       
 R2   65e8be5      GDS and sign-off (**)     -8.8      -0.048      -1.6  0         0    60,955 (synth)   n/a
 R3   65e8be5      detailed route, stopped   -12.5 (***) -0.202    +11.2 0         n/a  60,955 (synth)   n/a
 L1   0cb5302+     placement, plan form      -13.5     -0.047      n/a   n/a       n/a  58,623 (synth)   n/a
+C2   ebbf982      clock tree trials on R3   n/a       n/a         n/a   n/a       n/a  n/a              n/a
+E2   0baa8fa+     ECO of R2, placed         -751.5    n/a         +6.5  n/a       n/a  397 added        n/a
+R4   1474a1b      GDS and sign-off (**)     -19.8     -0.174      +2.6  0         0    60,955 (synth)   9,612
 ===  ===========  ========================  ========  ==========  ====  ========  ===  ===============  =============
 
 (*) S1 and P0 ran on the RTL of the first integration while it was still being edited, so their
@@ -29,9 +32,12 @@ netlists match no single commit.
 (***) R3's global-route figures include the flow's 120 ps loop margin; the loop itself had +120.2 ps. R3's
 detailed routing was killed when memory ran out.
 
-(**) R1's and R2's WNS, TNS and hold are the sign-off command's, on extracted parasitics, and its DRC of 0
+(**) R1's, R2's and R4's WNS, TNS and hold are the sign-off command's, on extracted parasitics, and its DRC of 0
 counts the markers outside the 16 rules that stock blocks break too (43,821 markers lie in those,
 on the 82 windows that the command checked).
+
+E2's WNS is the hypothesis loop's slack at global route before the ECO's repair, on R2's database.
+R4's sign-off run counted 116,657 markers in the stock rules.
 
 P2 is a rebuild whose placement left ``scan_en`` on one net of 10,000 loads (see the record of R0
 and R1). C1's figures are before timing repair. R0 shows global-route figures; R0 stopped in
@@ -47,3 +53,5 @@ Records:
 - *Run L1: the plan form of the hypothesis loop*
 - *Runs R2 and R3: closure of R1's misses*
 - *Trials C2: port registers and the tree's last levels*
+- *Run E2: merge-rule ECO with proved cone ends*
+- *Run R4: full flow from a clean checkout, with the routed repair*

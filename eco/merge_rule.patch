@@ -115,16 +115,16 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
     * - East, south part
       - 49 wide
       - noise floor, peak search, report unit
-@@ -894,7 +906,7 @@
+@@ -902,7 +914,7 @@
  
  So about 680 ps of logic and wire fit at placement, and (841 - 100) / 1.05 = 706 ps after routing. The
  30 ps between the two reserves is what routing may add to the loop's wires. The 100 ps kept after
 -routing is for the later merge rule.
 +routing is for the merge rule.
  
- Vt use follows the radio unit's leakage budget. Flops and clock buffers are RVT, logic is RVT and LVT,
- and SLVT goes only where repair needs it, at most 32% of the cells and planned at 25%.
-@@ -923,15 +935,18 @@
+ After detailed routing the flow extracts the wires and repairs once more against the extracted
+ parasitics. Setup is repaired by sizing and Vt swap only, so that every net keeps its extracted wire,
+@@ -936,15 +948,18 @@
  control output is unknown after reset, and ``scripts/check_floorplan.tcl``, which holds the placed
  design and the flow settings to the floorplan and scan targets above.
  
@@ -311,7 +311,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
      .bnd_dropped_detections (bnd_dropped_detections),
 --- a/tb/prach_engine_tb.sv
 +++ b/tb/prach_engine_tb.sv
-@@ -230,6 +230,9 @@
+@@ -234,6 +234,9 @@
    int accepted_profiles = 0;
    int accepted_last_beats = 0;
    real last_beat_time = 0;
@@ -321,7 +321,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
    bit measuring = 0;
    int measured_profiles = 0;
    longint measure_first_cycle = 0;
-@@ -247,6 +250,9 @@
+@@ -251,6 +254,9 @@
          profile_first_cycle = core_cycle;
          if (measuring && measured_profiles == 0) measure_first_cycle = core_cycle;
        end
@@ -331,7 +331,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
        if (prof_tlast && prof_tuser[1:0] == KIND_BODY) begin
          accepted_last_beats++;
          last_beat_time = $realtime;
-@@ -1087,9 +1093,9 @@
+@@ -1095,9 +1101,9 @@
      if (list == null || list.commands.size() != 8) fail("timing-advance window did not split the detections");
      expect_scene(model.entries_in_use(16) == 2, "timing-advance window scene does not hold two entries");
  
@@ -343,7 +343,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
        beams.delete();
        add_wide_beams(beams, 0, 4);
        void'(send_occasion(17 + round, 7, beams, 1, '{make_user(2, 2, 40)}));
-@@ -1107,7 +1113,7 @@
+@@ -1115,7 +1121,7 @@
        end
      end
  
@@ -352,7 +352,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
      send_profile(make_profile(take_slot(), 1, 1, 19, LEVEL_WIDE, 1, 0, 22, 0, '{make_user(1, 10, 16)}));
      send_profile(make_profile(take_slot(), 1, 1, 19, LEVEL_WIDE, 2, 0, 22, 0, '{make_user(1, 14, 32)}));
      send_profile(make_profile(take_slot(), 1, 1, 19, LEVEL_WIDE, 0, 0, 22, 0, nobody));
-@@ -1317,7 +1323,8 @@
+@@ -1325,7 +1331,8 @@
          end
          1: send_register(REG_THRESH_FACTOR, rng.range(24, 255));
          2: send_register(REG_TA_WINDOW, rng.chance(80) ? rng.range(0, 6) : rng.range(0, 255));
@@ -362,7 +362,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
          4: begin
            int parent;
            parent = rng.range(0, 7);
-@@ -1456,6 +1463,221 @@
+@@ -1464,6 +1471,221 @@
      command_ready_percent = 100;
    endtask
  
@@ -584,7 +584,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
    // Main sequence
  
    real watchdog_ns = 400000.0;
-@@ -1490,6 +1712,8 @@
+@@ -1498,6 +1720,8 @@
        "resets": test_resets();
        "backpressure": test_backpressure();
        "random": test_random();

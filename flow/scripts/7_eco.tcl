@@ -531,10 +531,10 @@ if {[llength $unplaced] > 0} {
 }
 
 # Only the new cells move, with every other cell locked.
-proc place_new_cells {} {
+proc place_new_cells {{others {}}} {
   global block added
   set new_ids [dict create]
-  foreach inst $added {
+  foreach inst [concat $added $others] {
     dict set new_ids [$inst getId] 1
   }
   set statuses [dict create]
@@ -671,9 +671,9 @@ puts "Scan chain lengths: $lengths"
 # Global route of the touched nets
 #
 # Only the nets whose pins changed lose their wires and are routed again.
-proc touched_nets {} {
+proc touched_nets {{others {}}} {
   global added touched
-  foreach inst $added {
+  foreach inst [concat $added $others] {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
         lappend touched [$iterm getNet]
@@ -684,6 +684,16 @@ proc touched_nets {} {
   foreach net $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+    }
+
+    # The router marks a net for the incremental route only when its pins
+    # change inside the window. Nets that the repair split before the window
+    # kept stale guides (EST-0026 on their new pins), so one pin of each
+    # touched net is connected again here.
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
     }
   }
 }
@@ -701,14 +711,36 @@ write_db $build_dir/7_eco_edit.odb
 #
 # Only the ECO's own cells may be resized, and only nets that reach them may
 # be buffered, so that the repair stays inside the count and the rest of the
-# block keeps its routed timing.
+# block keeps its routed timing. With ECO_RESIZE_NEIGHBOURS=1 the block's
+# gates that drive or load a new cell may be resized as well.
 set new_ids [dict create]
 foreach inst $added {
   dict set new_ids [$inst getId] 1
 }
+set neighbours [dict create]
+if {[info exists ::env(ECO_RESIZE_NEIGHBOURS)] && $::env(ECO_RESIZE_NEIGHBOURS)} {
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SE SI}
+          || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        set master [$neighbour getMaster]
+        if {![dict exists $new_ids [$neighbour getId]] && ![$master isBlock] && ![is_register_master $master]
+            && ![$neighbour isDoNotTouch]} {
+          dict set neighbours [$neighbour getId] [$master getName]
+        }
+      }
+    }
+  }
+  puts "ECO: [dict size $neighbours] block cells drive or load new cells and may be resized"
+}
 set held_insts {}
 foreach inst [$block getInsts] {
-  if {![dict exists $new_ids [$inst getId]] && ![$inst isDoNotTouch]} {
+  if {![dict exists $new_ids [$inst getId]] && ![dict exists $neighbours [$inst getId]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held_insts $inst
   }
@@ -735,13 +767,40 @@ set known [lmap inst [$block getInsts] {$inst getId}]
 set repair_moves {-sequence sizeup,buffer -skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
 estimate_parasitics -placement
 reserve_loop_margin
-repair_timing -setup -hold -hold_margin $route_hold_margin_ps -repair_tns 100 {*}$repair_moves
+if {[info exists ::env(ECO_SIZE_FIRST)] && $::env(ECO_SIZE_FIRST)} {
+  repair_timing -setup -repair_tns 100 -sequence sizeup -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -skip_pin_swap
+  report_loop_slack 7_eco_sized
+  reserve_loop_margin
+}
+repair_timing -setup -repair_tns 100 {*}$repair_moves
+report_loop_slack 7_eco_setup
+reserve_loop_margin
+
+# Hold repair buffers only nets whose loads are all new cells. On a net that
+# also loads a held cell, such as a new register's QN that feeds the next
+# flop of its scan chain, it stops with RSZ-3009 instead of skipping the net.
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    continue
+  }
+  set loads_held [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+      set loads_held 1
+      break
+    }
+  }
+  if {$loads_held} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+repair_timing -hold -hold_margin $route_hold_margin_ps {*}$repair_moves
 read_sdc $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $route_hold_margin_ps {*}$repair_moves
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
 
 foreach inst $held_insts {
   $inst setDoNotTouch 0
@@ -749,6 +808,50 @@ foreach inst $held_insts {
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
+
+# Scan hold
+#
+# The shift paths into and out of the new registers were left to this step.
+# A pin short of the hold margin in either mode gets a buffer in front of it,
+# up to three in a row. The functional SDC leaves the scan enable free, so
+# the SI pins are timed there as well, with other clock arrivals.
+set scan_hold_buffer BUFx2_ASAP7_75t_R
+set scan_pins {}
+foreach id [dict keys $clock_leaves] {
+  set inst [odb::dbInst_getInst $block $id]
+  lappend scan_pins [$inst findITerm SI]
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend scan_pins $iterm
+    }
+  }
+}
+set scan_buffers 0
+foreach sdc [list $::env(SDC_SHIFT) $::env(SDC_FUNC)] {
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  for {set round 0} {$round < 3} {incr round} {
+    set short 0
+    foreach iterm $scan_pins {
+      set pin [sta_pin $iterm]
+      set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+      if {$path eq "" || [get_property $path slack] >= $route_hold_margin_ps} {
+        continue
+      }
+      insert_buffer -buffer_cell $scan_hold_buffer -load_pins $pin -buffer_name eco_scan_hold_$scan_buffers \
+        -net_name eco_scan_net_$scan_buffers
+      incr scan_buffers
+      incr short
+    }
+    if {$short == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+puts "ECO: $scan_buffers scan hold buffers on [llength $scan_pins] shift pins"
+
 set known_ids [dict create]
 foreach id $known {
   dict set known_ids $id 1
@@ -760,20 +863,42 @@ foreach inst [$block getInsts] {
     incr repair_cells
   }
 }
-puts "ECO cells: $repair_cells added by repair, [llength $added] added in all"
-if {[llength $added] > $eco_limit} {
-  utl::warn FLW 81 "[llength $added] cells added, over the limit of $eco_limit"
+set resized {}
+dict for {id master_name} $neighbours {
+  set inst [odb::dbInst_getInst $block $id]
+  if {[[$inst getMaster] getName] ne $master_name} {
+    lappend resized $inst
+  }
+}
+puts "ECO cells: $repair_cells added by repair, [llength $added] added in all, [llength $resized] block cells resized"
+if {[llength $added] + [llength $resized] > $eco_limit} {
+  utl::warn FLW 81 "[expr {[llength $added] + [llength $resized]}] cells added or resized, over the limit of $eco_limit"
 }
 global_route -start_incremental
-place_new_cells
+place_new_cells $resized
 check_placement -verbose
-touched_nets
+touched_nets $resized
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_loop_slack 7_eco
-report_worst_slack -max
-report_worst_slack -min
+proc report_corner_slack {mode corner delay} {
+  set path [lindex [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack] 0]
+  puts [format "Worst %s slack (%s, %s): %.1f ps at %s" $delay $mode $corner [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
+foreach corner {slow fast} {
+  report_corner_slack func $corner max
+  report_corner_slack func $corner min
+}
+read_sdc $::env(SDC_SHIFT)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  report_corner_slack shift $corner min
+}
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 write_db $build_dir/7_eco_place.odb
 if {[info exists ::env(ECO_PLACE_ONLY)] && $::env(ECO_PLACE_ONLY)} {
   exit

@@ -160,10 +160,14 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
   }
 
-  # Wires of the changed cells
+  # Wires routed again
   #
-  # A Vt swap in place is routed again like any other change, so that every
-  # changed master gets fresh pin access.
+  # Nets of changed cells get new global routes. In run R5 an incremental
+  # detailed route of only those nets stopped with DRT-1231 on pins of
+  # unchanged cells, a different pin on each retry and each retry a whole
+  # route, so every signal net loses its wires and is routed again along
+  # its guides. The clock tree keeps its wires, apart from nets on a changed
+  # cell.
   set touched {}
   set changed 0
   foreach inst [$block getInsts] {
@@ -180,12 +184,22 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
   }
   set touched [lsort -unique $touched]
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  set clock_nets [dict create]
+  foreach cell [clock_tree_cells] {
+    dict set clock_nets [[output_iterm $cell] getNet] 1
   }
-  puts "Round $round: cells new, resized or moved: $changed; nets routed again: [llength $touched]"
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[dict exists $clock_nets $net] && $net ni $touched} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  puts "Round $round: cells new, resized or moved: $changed; nets with new global routes: [llength $touched]; nets routed again: $destroyed"
   global_connect
   global_route -end_incremental -congestion_report_file $report_dir/5_3_fix_congestion_$round.rpt
   route_changed_nets $round

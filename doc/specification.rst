@@ -906,7 +906,10 @@ routing is for the later merge rule.
 
 After detailed routing the flow extracts the wires and repairs once more against the extracted
 parasitics. Setup is repaired by sizing and Vt swap only, and hold by delay buffers at SS and FF in
-both modes. The nets of every changed cell are routed again, Vt swaps included. The result is extracted once more, and a second round follows if
+both modes. The nets of every changed cell get new global routes, Vt swaps included, and every signal
+net outside the clock tree is routed again in detail along its guides, since in run R5 an incremental
+detailed route of only the changed nets stopped on pins of unchanged cells without an access point.
+The result is extracted once more, and a second round follows if
 setup (with the loop at its +100 ps goal) or hold still misses. Hold keeps 5 ps in hand, because the
 flow's extraction and the sign-off command's differ by a few picoseconds. The repairs after the tree
 never touch the clock tree's buffers and gates.

@@ -1091,7 +1091,7 @@ if {[info exists ::env(ECO_PLACE_ONLY)] && $::env(ECO_PLACE_ONLY)} {
 
 # Detailed route
 puts "ECO nets routed again: [llength $touched]"
-detailed_route -output_drc $report_dir/7_eco_drc.rpt -output_maze $build_dir/maze.log -verbose 1
+eco_detailed_route $report_dir/7_eco_drc.rpt $build_dir/7_eco_drt.log
 check_antennas -report_file $report_dir/7_eco_antennas.rpt
 
 # Fill

@@ -966,3 +966,73 @@ proc prove_batch {pairs} {
   }
   return $results
 }
+
+# Detailed route of the touched nets
+#
+# The router can stop with DRT-1231 on a pin without an access point on a
+# net that the ECO did not touch (the pin's cell sits next to a new or moved
+# one). The nets on that cell lose their wires too and the route runs
+# again; a pin named a second time takes the signal nets of the cells within
+# 1 um along. Clock tree nets keep their wires. Each attempt is counted, and
+# the stage fails after four.
+proc eco_detailed_route {drc_report log} {
+  set block [ord::get_db_block]
+  set named [dict create]
+  set clock_nets [dict create]
+  foreach cell [clock_tree_cells] {
+    dict set clock_nets [[output_iterm $cell] getNet] 1
+  }
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeFileBegin $log
+    set failed [catch {
+      detailed_route -output_drc $drc_report -output_maze $::build_dir/maze.log -verbose 1
+    } message]
+    utl::teeFileEnd
+    if {!$failed} {
+      puts "ECO detailed route: attempt $attempt completed"
+      return $attempt
+    }
+    set file [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {[llength $pins] == 0} {
+      error $message
+    }
+    set nets {}
+    foreach {line pin} $pins {
+      regsub {/[^/]+$} $pin {} name
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, which is not in the database"
+      }
+      set cells [list $inst]
+      if {[dict exists $named $pin]} {
+        set box [$inst getBBox]
+        set reach [dbu 1.0]
+        foreach other [$block getInsts] {
+          set near [$other getBBox]
+          if {[$near xMax] >= [$box xMin] - $reach && [$near xMin] <= [$box xMax] + $reach &&
+              [$near yMax] >= [$box yMin] - $reach && [$near yMin] <= [$box yMax] + $reach} {
+            lappend cells $other
+          }
+        }
+      }
+      dict set named $pin 1
+      foreach cell $cells {
+        foreach iterm [$cell getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" &&
+              ![dict exists $clock_nets $net]} {
+            odb::dbWire_destroy [$net getWire]
+            lappend nets [$net getName]
+          }
+        }
+      }
+    }
+    if {[llength $nets] == 0} {
+      error "DRT-1231 on pins whose nets hold no wires: $message"
+    }
+    puts "ECO detailed route, attempt $attempt: [expr {[llength $pins] / 2}] pins without access, [llength [lsort -unique $nets]] more nets routed again"
+  }
+  error "ECO detailed route failed four times"
+}

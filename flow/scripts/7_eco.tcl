@@ -867,10 +867,12 @@ report_loop_slack 7_eco_setup
 reserve_loop_margin
 
 # Resized block gates go back to their own masters where every path through
-# them still keeps the margin and 15 ps more, since each one counts against
-# the limit. The 15 ps cover the placement estimate, which ran about 20 ps
-# short of the global route's in run E2.
-set revert_margin_ps 15.0
+# them still keeps the loop's reserve, since each one counts against the
+# limit. No margin is added on top: on the first pass of run R6 the loop read
+# +120.9 ps on this placement estimate and +129.9 ps on the global route after
+# it, and with 15 ps on top 62 of the 110 gates kept their repair sizes for
+# that margin alone (424 cells against the limit of 400).
+set revert_margin_ps 0.0
 
 # replace_cell drops the estimate of the nets on the gate's pins, which
 # makes the next check optimistic. Those nets alone are estimated again,

@@ -914,6 +914,12 @@ setup (with the loop at its +100 ps goal) or hold still misses. Hold keeps 5 ps 
 flow's extraction and the sign-off command's differ by a few picoseconds. The repairs after the tree
 never touch the clock tree's buffers and gates.
 
+A last stage repairs slew on the extracted wires with ``scan_en`` and ``test_mode`` released, and
+routes only the nets that it changes. Every earlier stage holds ``test_mode``, so its port net is
+never buffered before that. The same repair inside the routed repair's round was tried in run R6 and
+dropped, because the full route after it came out 20 ps worse in setup (-14.7 ps against +5.5 ps)
+for the same repair.
+
 Setup needs more in hand. In run R4 the lane squarer paths lost 25 ps between the global route
 estimate (-7.8 ps) and extraction (-33.2 ps), and another 25 ps when the routed repair's changed nets
 were routed again (+5.8 ps on the repair's extraction, -19.8 ps at sign-off). The routed repair

@@ -130,23 +130,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
-  # Slew
-  #
-  # The test inputs are released for the slew repair. test_mode is held by
-  # every earlier stage, so its port net was never buffered, and in run R6's
-  # first pass it and the last scan_en leaves were 2 to 8 ps over the limit
-  # on the extracted wires.
-  global_route -start_incremental
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 10
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-  # Setup and hold
+  # Repair
   #
   # Setup by sizing only, since the buffering and cloning moves stop on nets
   # whose routes the database does not hold as global routes (RSZ-0074).
   # Sizing keeps each net as extracted, apart from its pin loads. Then hold at
   # SS and FF in the functional mode and in the shift mode.
+  global_route -start_incremental
   repair_timing -setup -setup_margin $routed_setup_margin_ps -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100
   repair_timing -hold -hold_margin $routed_hold_margin_ps
   read_sdc $::env(SDC_SHIFT)

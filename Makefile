@@ -28,7 +28,7 @@ export PLATFORM_DIR NETLIST SDC_FUNC SDC_SHIFT
 export LIB_SLOW LIB_TYPICAL LIB_FAST TECH_LEF SC_LEFS MACRO_LEFS
 export CORE_WIDTH CORE_HEIGHT SIGNAL_LAYERS
 
-.PHONY: all flow synth floorplan pdn global_place place cts grt route fix slew final early early-synth signoff checks ci clean FORCE
+.PHONY: all flow synth floorplan pdn global_place place cts grt route fix final early early-synth signoff checks ci clean FORCE
 
 all: flow
 flow: final
@@ -54,7 +54,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.sha
 # Each stage reads the database of the one before (the floorplan reads the
 # netlist) and writes its own under $(FLOW_DIR). The stage scripts read the
 # functional SDC with scan_en and test_mode held low.
-STAGES := 1_floorplan 2_pdn 3_1_global_place 3_place 4_cts 5_1_grt 5_route 5_3_fix 5_4_eco 6_final
+STAGES := 1_floorplan 2_pdn 3_1_global_place 3_place 4_cts 5_1_grt 5_route 5_3_fix 6_final
 # Scripts that every stage sources; a stage's own helpers are its third
 # argument below, so a new helper rebuilds only the stages that use it.
 SHARED_SCRIPTS := flow/scripts/layout_image.tcl flow/scripts/lib.tcl
@@ -78,8 +78,7 @@ $(eval $(call stage_rules,4_cts,$(FLOW_DIR)/3_place.odb,flow/scripts/clock_lib.t
 $(eval $(call stage_rules,5_1_grt,$(FLOW_DIR)/4_cts.odb,flow/scripts/clock_lib.tcl flow/scripts/port_registers.tcl))
 $(eval $(call stage_rules,5_route,$(FLOW_DIR)/5_1_grt.odb,flow/scripts/clock_lib.tcl))
 $(eval $(call stage_rules,5_3_fix,$(FLOW_DIR)/5_route.odb,flow/scripts/clock_lib.tcl flow/scripts/port_registers.tcl flow/scripts/views_spef.tcl))
-$(eval $(call stage_rules,5_4_eco,$(FLOW_DIR)/5_3_fix.odb,flow/scripts/clock_lib.tcl flow/scripts/eco_lib.tcl flow/scripts/views_spef.tcl))
-$(eval $(call stage_rules,6_final,$(FLOW_DIR)/5_4_eco.odb,flow/scripts/clock_lib.tcl flow/scripts/port_registers.tcl flow/scripts/final_db.tcl flow/scripts/routed_image.tcl))
+$(eval $(call stage_rules,6_final,$(FLOW_DIR)/5_3_fix.odb,flow/scripts/clock_lib.tcl flow/scripts/port_registers.tcl flow/scripts/final_db.tcl flow/scripts/routed_image.tcl))
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -89,7 +88,6 @@ cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
 fix: $(FLOW_DIR)/5_3_fix.odb
-slew: $(FLOW_DIR)/5_4_eco.odb
 final: $(FLOW_DIR)/6_final.odb
 
 # Sign-off

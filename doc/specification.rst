@@ -914,11 +914,14 @@ setup (with the loop at its +100 ps goal) or hold still misses. Hold keeps 5 ps 
 flow's extraction and the sign-off command's differ by a few picoseconds. The repairs after the tree
 never touch the clock tree's buffers and gates.
 
-A last stage repairs slew on the extracted wires with ``scan_en`` and ``test_mode`` released, and
-routes only the nets that it changes. Every earlier stage holds ``test_mode``, so its port net is
-never buffered before that. The same repair inside the routed repair's round was tried in run R6 and
-dropped, because the full route after it came out 20 ps worse in setup (-14.7 ps against +5.5 ps)
-for the same repair.
+Every stage holds ``test_mode``, so its port net is never buffered, and the routed repair holds
+``scan_en``. In run R6 that left 12 pins on those nets 2 to 8 ps over the slew limit. A slew repair
+with both inputs released was tried there twice and dropped both times. Inside the routed repair's
+round, the full route after it came out at -14.7 ps setup and -8.3 ps hold against +5.5 and +3.0 ps
+without it. As a stage of its own after the routed repair, the incremental route of its 17 nets
+rerouted neighbouring wires to clear 302 router violations, and the sign-off command then read
+-40.0 ps setup, -15.8 ps hold and 18 pins over the slew limit. The buffer belongs at the
+``test_mode`` port before placement, which the next full run must take.
 
 Setup needs more in hand. In run R4 the lane squarer paths lost 25 ps between the global route
 estimate (-7.8 ps) and extraction (-33.2 ps), and another 25 ps when the routed repair's changed nets

@@ -124,7 +124,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
  
  After detailed routing the flow extracts the wires and repairs once more against the extracted
  parasitics. Setup is repaired by sizing and Vt swap only, and hold by delay buffers at SS and FF in
-@@ -957,15 +969,18 @@
+@@ -960,15 +972,18 @@
  control output is unknown after reset, and ``scripts/check_floorplan.tcl``, which holds the placed
  design and the flow settings to the floorplan and scan targets above.
  

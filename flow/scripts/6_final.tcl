@@ -4,7 +4,7 @@ source [file dirname [info script]]/clock_lib.tcl
 source [file dirname [info script]]/port_registers.tcl
 
 set ::clock_tree_built 1
-load_stage 5_4_eco.odb {slow fast}
+load_stage 5_3_fix.odb {slow fast}
 set_propagated_clock [all_clocks]
 
 # Reports on global-route estimates; sign-off extracts its own parasitics

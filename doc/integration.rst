@@ -12,9 +12,16 @@ commands.
 
 The formats, registers and ordering rules at the ports are in *Interface of the PRACH beam-refinement
 engine*, and how the block is built is in *Specification of the PRACH beam-refinement engine*. A
-figure below names the run that gave it. Run R1 is the first full pass (RTL of commit 018b7c4),
-which is not signed off, and the figures of the final run will replace its figures where they
-differ.
+figure below names the run that gave it. Most come from run R6, the current base run, which builds
+the RTL of commit 65e8be5. R6 kept run R5's stages up to detailed routing, because their content
+stamps were unchanged, and its routed repair is that of commit 8cd6d48. R6 is not signed off (see
+the README for its sign-off figures). Its power and drop checks cannot run (see Power), and 12 pins
+on the ``test_mode`` and ``scan_en`` nets are up to 8 ps over the slew limit. The views, models and
+chain trace below were built from a later database of R6 that added a slew repair stage. That stage
+was dropped, because its route cost setup and hold, so they differ from the final database in 10
+buffers on those nets and in the wires that its route moved. The clock tree, pins and grid are the
+same in both, and the views must be built again from the final database before hand-off. Where R6
+gave no figure, the table names the earlier run that did.
 
 Views
 -----
@@ -56,13 +63,12 @@ models are written from the functional SDC without its ``set_driving_cell``, bec
 would be counted into every arc, the clock pins included (about 25 ps). The SoC puts its own
 drivers in front of the block. The models are written with the derates of the block's SDC in place
 (5% on cells and nets, 10% on the SRAM macros), so the SoC should not derate the block's arcs
-again. They list ``VDD`` and ``VSS`` as
-plain input pins without arcs.
+again. They list ``VDD`` and ``VSS`` as plain input pins without arcs.
 
 The platform gives one set of extraction rules, so the three SPEF files carry the same parasitics.
-Run R1's SS file is identical, apart from its date line, to the one that the sign-off command
-extracted. The written SDC files name the reference registers of the port budgets (see below) by
-their instance names in the netlist of the same revision.
+Run R6's SS file is identical, apart from its date line, to the one that the sign-off command
+extracted from the same database (the slew stage's). The written SDC files name the reference registers of the port
+budgets (see below) by their instance names in the netlist of the same revision.
 
 ``make views`` ends with ``flow/scripts/views_check.tcl``, which fails the build when a view does not
 match the database that it was written from:
@@ -77,8 +83,31 @@ match the database that it was written from:
 - the models' SDC has no ``set_driving_cell``, and each mode's SDC has both clocks at that mode's
   periods
 
-On run R1's database every check passed. The check was also seen to fail, on a copy of the views
-with a LEF of the wrong height and an FF model that carried the SS delays.
+We built the base views of run R6 from its final database with ``make views THREADS=2``, which took
+about 10 minutes, and every check passed:
+
+.. list-table:: View checks on run R6's final database
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Layout
+     - pass, one top cell ``prach_engine`` with the extent of the die (167.616 by 233.28 um)
+   * - Abstract
+     - pass, macro of 167.616 by 233.28 um, 656 pins for the 656 ports, ``VDD`` and ``VSS`` on M9
+   * - Netlist
+     - pass, one module with all 654 signal port bits
+   * - Parasitics
+     - pass, 71,166 nets in each file, the number of routed signal nets in the database
+   * - Timing models
+     - pass, 656 pins and 1,030 timing groups in each, ``core_clk`` insertion 410.1 ps at SS,
+       303.1 ps at TT and 240.0 ps at FF
+   * - Constraints
+     - pass, no ``set_driving_cell`` in the models' SDC, both clocks at the periods of each mode
+
+The check was also seen to fail, on a copy of R6's views with the abstract 0.72 um too tall and an
+FF model that carried the SS delays. It failed the abstract's size and the order of the insertion
+delays, and passed everything else.
 
 Pins
 ----
@@ -156,15 +185,18 @@ Each engine needs two clocks, asynchronous to each other. In the shift mode both
    * - Clock
      - Pin
      - ``func``
-     - Insertion delay in R1's models, min to max (ps)
+     - Insertion delay in R6's models, min to max (ps)
    * - ``core_clk``
      - south, 81.68 um from the west corner
      - 1.0 GHz
-     - SS 278 to 418, TT 206 to 308, FF 162 to 245
+     - SS 278 to 410, TT 205 to 303, FF 162 to 240
    * - ``beam_clk``
      - north, 90.59 um from the west corner
      - 312.5 MHz from the panel's front-end controller
-     - SS 73 to 130, TT 53 to 92, FF 41 to 70
+     - SS 82 to 127, TT 58 to 90, FF 44 to 69
+
+The delays are the rising-edge values of ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
+clock pin of the models.
 
 The beam commands are timed against ``beam_clk`` at the block's pin. The front-end controller must
 therefore capture ``bcmd_data`` and ``bcmd_valid`` and drive ``bcmd_ready`` on the clock that it
@@ -212,7 +244,13 @@ The current of each rail is the power over the supply voltage. The current per f
 as the mean over that rail's points, because the per-segment current files of the analysis do not
 show the injection at each point unambiguously.
 
-.. list-table:: Supply figures of run R1 (final run to follow)
+Run R6 has no drop figure from the sign-off command. Its ``power`` and ``ir`` checks stop with an
+error before any analysis, because the locked limits give ``fakeregfile_64x64`` and
+``fakeram7_64x28`` a macro power of 0.0 mW (the specification's estimates lie below the power of
+their own timing views), and the command (version 1.6d) refuses a macro power of zero. Both checks
+stay pending as faults of the command, so the table below is still run R1's.
+
+.. list-table:: Supply figures of run R1
    :header-rows: 1
 
    * - Rail
@@ -239,8 +277,12 @@ show the injection at each point unambiguously.
 
 R1 misses the 2% limit, and its power counts each SRAM macro's stated power on top of the power of
 its own Liberty view (119 mW of macro power where the specification's estimates total 58 mW), so
-both its drop and its currents are too high. The macro power rests on typical-only SRAM views and
-the specification's estimates, so every figure in this section is an estimate.
+both its drop and its currents are too high. R1's M8 and M9 straps were also 1.6 um wide every
+21.6 um. From run R2 on they are 1.92 um wide every 6.48 um, and R6's are the same. On run R2's final
+database the project's stand-in for the analysis (``scripts/ir_explore`` with the configuration's
+feed points and R1's instance power) gave a worst drop of 1.38% on ``VDD`` and 1.67% on ``VSS``. It
+was not run on R6. The macro power rests on typical-only SRAM views and the specification's
+estimates, so every figure in this section is an estimate.
 
 Scan and test
 -------------
@@ -253,16 +295,17 @@ must be read from the final netlist of the revision in use: ``scripts/check_scan
 them from a final database into ``chains.txt`` and shifts a pattern through every chain in
 simulation.
 
-.. list-table:: Chains of run R1
+The table below is that script's trace of run R6's final database. In the same run every chain
+shifted its pattern through with the inversions that the trace counted, every macro enable stayed
+low, and both resets were deasserted at every shift edge. R6 has 10,017 scan flops.
+
+.. list-table:: Chains of run R6
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops
-   * - 0, 5 and 10
-     - ``core_clk``
-     - 659 each
-   * - the other 12 of 0 to 14
+   * - 0 to 14
      - ``core_clk``
      - 660 each
    * - 15
@@ -309,6 +352,10 @@ straps, and the SoC can exchange one for the other without changing its floorpla
 has its own netlist, timing models, parasitics and scan chains (the new flop joins an existing
 chain), and the SoC must use the views of the revision that it places.
 
+Only the base revision's views were built for these notes, from run R6's final database. The
+merge-rule ECO on R6 had not yet written its database (``7_eco.odb``), so that revision's views were
+neither built nor checked, and no figure in these notes is the merge-rule revision's.
+
 Two engines
 -----------
 
@@ -319,10 +366,10 @@ path, which a mirrored copy would reverse.
 
 ``scripts/check_two_engines.tcl`` places two instances of the abstract in a scratch floorplan, with
 the platform's routing tracks, panel 0 in R0 and panel 1 20 um east of it in each orientation, and
-checks that every signal pin of both instances lies on a routing track of its layer. On run R1's
-abstract:
+checks that every signal pin of both instances lies on a routing track of its layer. On run R6's
+abstract it gave:
 
-.. list-table:: Orientations of panel 1 beside panel 0 in R0, run R1
+.. list-table:: Orientations of panel 1 beside panel 0 in R0, run R6
    :header-rows: 1
 
    * - Orientation
@@ -358,7 +405,8 @@ What was not checked
 - Routing over or between the engines, and DRC of the two layouts side by side. The orientation check
   above uses the abstract and the tracks only.
 - Capture-mode timing (``test_mode`` at 1, ``scan_en`` at 0), and chains joined across blocks.
-- The merge-rule revision's views are built by the same rules but were not built for these notes,
-  which use run R1's base database.
+- The merge-rule revision's views, which were not built on R6 (see Two revisions).
+- The block's drop and power on R6. The sign-off command's ``power`` and ``ir`` checks stop with an
+  error on R6 (see Power), and the project's stand-in was last run on R2.
 - The Liberty and the SPEF at corners of their own: the models differ by corner, but the parasitics
   are the same at every corner, since the platform has one set of extraction rules.

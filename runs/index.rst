@@ -26,6 +26,7 @@ E2   0baa8fa+     ECO of R2, placed         -751.5    n/a         +6.5   n/a    
 R4   1474a1b      GDS and sign-off (**)     -19.8     -0.174      +2.6   0         0    60,955 (synth)   9,612
 E3   a2e33c7      ECO, R5 global route      -162.6    n/a         +5.8   n/a       n/a  334 counted      n/a
 R5   1ef6088      repair, stopped (****)    -33.0     n/a         -5.8   0         0    60,955 (synth)   n/a
+R6   a3ea459      GDS and sign-off (**)     +5.5      0           +3.0   0         0    60,955 (synth)   n/a
 ===  ===========  ========================  ========  ==========  =====  ========  ===  ===============  =============
 
 (*) S1 and P0 ran on the RTL of the first integration while it was still being edited, so their
@@ -34,7 +35,7 @@ netlists match no single commit.
 (***) R3's global-route figures include the flow's 120 ps loop margin; the loop itself had +120.2 ps. R3's
 detailed routing was killed when memory ran out.
 
-(**) R1's, R2's and R4's WNS, TNS and hold are the sign-off command's, on extracted parasitics, and its DRC of 0
+(**) R1's, R2's, R4's and R6's WNS, TNS and hold are the sign-off command's, on extracted parasitics, and its DRC of 0
 counts the markers outside the 16 rules that stock blocks break too (43,821 markers lie in those,
 on the 82 windows that the command checked).
 
@@ -62,3 +63,4 @@ Records:
 - *Run R4: full flow from a clean checkout, with the routed repair*
 - *Run E3: merge-rule ECO within the cell limit*
 - *Run R5: routed repair in rounds, scan enable repair at global route*
+- *Run R6: routed repair with every signal net routed again*

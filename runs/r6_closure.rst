@@ -71,8 +71,11 @@ Sign-off, pass 1   +5.5 ps       +3.0 ps     n/a        FF hold; setup at SS
 Sign-off
 --------
 
-The recorded sign-off run (``runs/signoff.csv``) ran on the final database of pass 1, written
-again by the final stage under commit a3ea459. Its first, unrecorded run on the same database gave
+The recorded sign-off run (``runs/signoff.csv``, excerpts in ``runs/r6_signoff_excerpts.txt``) ran
+on the final database of pass 1, written again by the final stage under commit a3ea459. It ended
+``SIGNOFF OPEN prach_engine (not signed off): 25 passed; open: power, ir, electrical``, with every
+open item under a pending row, and ``make checks`` passed (loop +135.4 ps, SLVT 3.1%, scan shift
+of 16 chains). Its first, unrecorded run on the same database gave
 setup +5.5 ps at SS, +141.6 ps at TT and +194.5 ps at FF, hold +15.1, +9.8 and +3.0 ps, clock slew
 37.8 ps, port-register skew 46.2 ps and 0 DRC markers outside the stock rules. It failed only the
 slew of 12 pins (2 to 8 ps over), a pending row that setup no longer needed, and the record
@@ -89,5 +92,5 @@ The full reroute is not repeatable to within the repair's 35 ps: pass 1 lost 30 
 pass 2 lost 50 ps for nearly the same repair. The slew miss needs a buffer at the ``test_mode`` port
 before placement, and with it a full run. R6 is not a clean-checkout run. Its first stages are
 R5's, reused by their content stamps, and pass 1's routed repair database was put back from the
-final stage's copy. ``make checks`` and the ECO on R6's final database were started at the end of
-the session and are not part of this record.
+final stage's copy. The ECO on R6's final database was started at the end of the session and is not
+part of this record.

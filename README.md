@@ -10,12 +10,14 @@ at 1.0 GHz, with 21 fakeram macros, and is placed twice in the SoC (one engine p
 **Status: not signed off.** Run R6 (RTL of commit 65e8be5; stages up to detailed routing from run
 R5's clean clone, whose content stamps the flow of commit a3ea459 still matches; routed repair and
 final stage run again under that flow in this checkout, at ten threads) is routed with no router or
-DRC violation. Its sign-off run (`runs/signoff.csv`, recorded with `--record`) meets setup and hold
+DRC violation. Its sign-off run (`runs/signoff.csv`, recorded with `--record`) ends SIGNOFF OPEN
+with 25 checks passed and none failed. It meets setup and hold
 at every corner and mode, the clock slew and the port-register skew, and passes DRC, LVS, routing,
 equivalence, gate-level simulation, crossings, coverage and mutants. Two classes stay open in
 `signoff/pending`: 12 pins on the `test_mode` port net and six `scan_en` leaves are up to 8 ps over
 the slew limit, and `power` and `ir` stop with an error on the locked `macro_mw` value of 0.0 (a
-`tool:` row, tried again on R6). R6 is not a run from a clean checkout: its first stages came from
+`tool:` row, tried again on R6). `make checks` passes on R6 (floorplan, routed loop +135.4 ps,
+SLVT 3.1%, four-state reset, scan shift of all 16 chains). R6 is not a run from a clean checkout: its first stages came from
 R5's, as their stamps allowed, and no single `make signoff` of an empty build folder has run at this
 commit. The merge-rule ECO revision has not been built on R6's final database (its run was started
 at the end of the session and had not finished), and no release has been declared.
@@ -48,9 +50,9 @@ Figures are run R6's (flow of commit a3ea459, RTL of commit 65e8be5) unless a ro
 | Outline | at most 39,102 um2, height/width 1.35 to 1.45 | 167.616 x 233.28 um, 1.39 | sign-off, goals |
 | Starting utilization | 56% | 56.0% | floorplan check (R4) |
 | Channel density | under 55%, hypothesis region under 60% | 49.0%, 49.1%, hypothesis 51.6% | floorplan check (R4, same placement) |
-| SLVT share | at most 32% | see `make checks` on R6 | routed check |
+| SLVT share | at most 32% | 3.1% (2,200 of 69,934 cells) | routed check |
 | East-west wire over the bank array (DR14) | on M6 | M6 47.7%, M2 29.8%, M4 22.5% (M2 and M4 in the channels) | run R2, `scripts/report_bank_wiring.py` |
-| Scan chains | all shift | 16 chains pass | scan shift check (R6, slew stage database) |
+| Scan chains | all shift | 16 chains pass (10,017 scan flops) | scan shift check |
 | Coverage, mutants | 90%; 26 of 30 | pass | sign-off |
 
 ## Closed and open

@@ -70,7 +70,14 @@ eco-checks: $(ECO_FLOW_DIR)/7_eco.odb
 	for log in eco_count loop_base loop_eco scan_shift; do echo "== $$log"; tail -n 12 $(ECO_CHECKS_DIR)/$$log.log; done; \
 	exit $$status
 
-eco-signoff: $(ECO_FLOW_DIR)/7_eco.odb $(ECO_NETLIST)
+# Sign-off runs from the project's root, where the base revision's RTL and
+# bench lie, so the revision's design description names the patched copy's.
+ECO_DESIGN_JSON := $(BUILD)/eco/design.json
+
+$(ECO_DESIGN_JSON): $(ECO_NETLIST) scripts/eco_design_json.py
+	scripts/eco_design_json.py $(ECO_SRC) $@
+
+eco-signoff: $(ECO_FLOW_DIR)/7_eco.odb $(ECO_NETLIST) $(ECO_DESIGN_JSON)
 	status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff_eco -j $(THREADS) || status=$$?; \
 	$(MAKE) eco-checks || status=1; \

@@ -64,3 +64,4 @@ Records:
 - *Run E3: merge-rule ECO within the cell limit*
 - *Run R5: routed repair in rounds, scan enable repair at global route*
 - *Run R6: routed repair with every signal net routed again*
+- *Surviving mutants of the base design*

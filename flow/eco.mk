@@ -2,7 +2,8 @@
 #
 # The patched sources are copied to $(ECO_SRC) by eco/apply.sh and synthesized
 # there with the base flow's script. The ECO stage then edits a copy of the
-# base database into $(ECO_FLOW_DIR)/7_eco.odb.
+# base database into $(ECO_FLOW_DIR)/7_eco.odb, and the fix stage swaps cell
+# flavours on the routed result into $(ECO_FLOW_DIR)/7_1_eco_fix.odb.
 
 ECO_SRC := $(BUILD)/eco/src
 ECO_SYNTH_DIR := $(ECO_SRC)/build/synth
@@ -11,10 +12,11 @@ ECO_FLOW_DIR := $(BUILD)/flow_eco
 ECO_BASE_ODB := $(FLOW_DIR)/6_final.odb
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_LIMIT := 400
+ECO_FINAL := $(ECO_FLOW_DIR)/7_1_eco_fix.odb
 
 .PHONY: eco eco-place eco-synth eco-checks eco-signoff
 
-eco: $(ECO_FLOW_DIR)/7_eco.odb
+eco: $(ECO_FINAL)
 eco-synth: $(ECO_NETLIST)
 
 # Synthesis of the patched sources
@@ -45,6 +47,16 @@ $(ECO_FLOW_DIR)/7_eco.odb: $(ECO_FLOW_DIR)/7_eco.sha
 	$(ECO_RUN) openroad -no_init -exit -threads $(THREADS) flow/scripts/7_eco.tcl 2>&1 | tee $(ECO_FLOW_DIR)/logs/7_eco.log
 	test -f $@
 
+# Flavour swaps on the routed ECO database
+$(ECO_FLOW_DIR)/7_1_eco_fix.sha: $(ECO_FLOW_DIR)/7_eco.odb FORCE
+	@flow/stamp.sh $@ "$$(openroad -version)" $(ECO_FLOW_DIR)/7_eco.odb $(ECO_BASE_ODB) flow/scripts/7_1_eco_fix.tcl \
+	  flow/scripts/views_spef.tcl flow/scripts/clock_lib.tcl $(SHARED_SCRIPTS) $(ECO_SRC)/$(SDC_FUNC) $(ECO_SRC)/$(SDC_SHIFT) flow/config.mk
+
+$(ECO_FINAL): $(ECO_FLOW_DIR)/7_1_eco_fix.sha
+	mkdir -p $(ECO_FLOW_DIR)/logs
+	$(ECO_RUN) openroad -no_init -exit -threads $(THREADS) flow/scripts/7_1_eco_fix.tcl 2>&1 | tee $(ECO_FLOW_DIR)/logs/7_1_eco_fix.log
+	test -f $@
+
 # The edit, placement and repair alone, up to 7_eco_place.odb, with no
 # detailed route
 eco-place: $(ECO_NETLIST) $(ECO_BASE_ODB)
@@ -53,21 +65,24 @@ eco-place: $(ECO_NETLIST) $(ECO_BASE_ODB)
 	test -f $(ECO_FLOW_DIR)/7_eco_place.odb
 
 # Checks of the ECO database: the cell count against the base, the loop's
-# slack on both, and the scan shift simulation
+# slack on both on global-route estimates, the routed targets on the ECO
+# sign-off run's extraction, and the scan shift simulation
 ECO_CHECKS_DIR := $(BUILD)/checks_eco
 
-eco-checks: $(ECO_FLOW_DIR)/7_eco.odb
+eco-checks: $(ECO_FINAL)
 	mkdir -p $(ECO_CHECKS_DIR)
 	status=0; \
-	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_FLOW_DIR)/7_eco.odb ECO_LIMIT=$(ECO_LIMIT) \
+	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_FINAL) ECO_LIMIT=$(ECO_LIMIT) \
 	  openroad -no_init -exit scripts/eco_count.tcl > $(ECO_CHECKS_DIR)/eco_count.log 2>&1 || status=1; \
+	FINAL_ODB=$(ECO_FINAL) SPEF_SLOW=$(BUILD)/signoff_eco/parasitics/SS.spef SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) \
+	  openroad -no_init -exit -threads $(THREADS) scripts/check_routed.tcl > $(ECO_CHECKS_DIR)/routed.log 2>&1 || status=1; \
 	for stage in base eco; do \
-	  odb=$(ECO_BASE_ODB); [ $$stage = base ] || odb=$(ECO_FLOW_DIR)/7_eco.odb; \
+	  odb=$(ECO_BASE_ODB); [ $$stage = base ] || odb=$(ECO_FINAL); \
 	  BUILD_DIR=$(ECO_CHECKS_DIR) LOOP_ODB=$$odb LOOP_STAGE=loop_$$stage SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) \
 	    openroad -no_init -exit -threads $(THREADS) flow/scripts/eco_loop.tcl > $(ECO_CHECKS_DIR)/loop_$$stage.log 2>&1 || status=1; \
 	done; \
-	scripts/check_scan_shift.sh $(ECO_FLOW_DIR)/7_eco.odb $(BUILD)/scan_shift_eco > $(ECO_CHECKS_DIR)/scan_shift.log 2>&1 || status=1; \
-	for log in eco_count loop_base loop_eco scan_shift; do echo "== $$log"; tail -n 12 $(ECO_CHECKS_DIR)/$$log.log; done; \
+	scripts/check_scan_shift.sh $(ECO_FINAL) $(BUILD)/scan_shift_eco > $(ECO_CHECKS_DIR)/scan_shift.log 2>&1 || status=1; \
+	for log in eco_count routed loop_base loop_eco scan_shift; do echo "== $$log"; tail -n 12 $(ECO_CHECKS_DIR)/$$log.log; done; \
 	exit $$status
 
 # Sign-off runs from the project's root, where the base revision's RTL and
@@ -77,8 +92,8 @@ ECO_DESIGN_JSON := $(BUILD)/eco/design.json
 $(ECO_DESIGN_JSON): $(ECO_NETLIST) scripts/eco_design_json.py
 	scripts/eco_design_json.py $(ECO_SRC) $@
 
-eco-signoff: $(ECO_FLOW_DIR)/7_eco.odb $(ECO_NETLIST) $(ECO_DESIGN_JSON)
+eco-signoff: $(ECO_FINAL) $(ECO_NETLIST) $(ECO_DESIGN_JSON)
 	status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff_eco -j $(THREADS) || status=$$?; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff_eco --record -j $(THREADS) || status=$$?; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status

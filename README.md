@@ -19,8 +19,13 @@ the slew limit, and `power` and `ir` stop with an error on the locked `macro_mw`
 `tool:` row, tried again on R6). `make checks` passes on R6 (floorplan, routed loop +135.4 ps,
 SLVT 3.1%, four-state reset, scan shift of all 16 chains). R6 is not a run from a clean checkout: its first stages came from
 R5's, as their stamps allowed, and no single `make signoff` of an empty build folder has run at this
-commit. The merge-rule ECO revision has not been built on R6's final database (its run was started
-at the end of the session and had not finished), and no release has been declared.
+commit. The merge-rule ECO revision was built on R6's final database (run E4, record *Run E4: merge-rule ECO
+on run R6's final database*): 398 cells counted against 400, routed with no violation, and the
+routed loop at +105.7 ps after a flavour-swap stage (+92.4 ps before it, on the sign-off run's
+extraction). Its sign-off run before the swaps passed 25 checks (bench 16 of 16, gate-level
+simulation, equivalence, frozen, LVS, DRC) and missed hold by 4.7 ps at FF on one scan path into a
+new register; that miss and the slew pins are listed in `signoff/pending`. The sign-off run after the
+swaps had not finished at this commit. No views were rebuilt, and no release has been declared.
 
 ![Floorplan of run R6](doc/images/floorplan.png)
 
@@ -88,10 +93,11 @@ Open:
   (46.2 ps).
 - Power and ir (`tool:` rows): the command refuses the locked `macro_mw` of 0.0.
 - No `make signoff` from an empty build folder at this commit; R6 reused R5's stages by their stamps.
-- The merge-rule ECO revision: on R6's first-pass database (place-only trial) the stage counted 392
-  cells (PASS against 400) with the loop at +116.6 ps at global route. It has not run to a routed
-  database on R6's final database: no ECO detailed route, no ECO sign-off, no views of the ECO
-  revision, no release.
+- The merge-rule ECO revision (run E4): hold -4.7 ps at FF on one scan path into a new register (a
+  delay buffer needs a detailed route, not run); sign-off of the swapped database not finished; no
+  views of either revision on R6 or E4; no release.
+- Four surviving mutants of the base design, each traced to RTL lines that leave it uncatchable at the
+  ports (record *Surviving mutants of the base design*).
 
 ## The merge-rule revision and the trace comparisons
 

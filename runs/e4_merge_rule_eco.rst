@@ -73,13 +73,32 @@ The hold miss stays. The two flops stand 0.7 um apart, and the capture clock arr
 launch behind the detection stage's gate. No flavour or size of the new register mends it (R -4.7,
 L -4.8, SL -5.9, ``SDFHx4`` -0.16 ps), and a delay buffer needs a detailed route, which was not run.
 
-A sign-off run of ``7_1_eco_fix.odb`` with ``--record`` (``make eco-signoff``) was started but had not
-finished when this record was committed, so ``runs/signoff.csv`` has no row for the ECO revision and
-the figures of the fix stage above are its own extraction's, not the command's.
+Recorded sign-off of the fix stage's database
+---------------------------------------------
+
+``make eco-signoff THREADS=8`` at 59fa8f6 ran ``signoff run signoff/prach_engine_eco.toml --record``
+on ``7_1_eco_fix.odb`` (31 minutes) and then the project's ECO checks. Its figures are the ECO
+revision's rows of ``runs/signoff.csv``, and ``runs/e4_signoff_excerpts.txt`` holds the excerpts
+written by ``scripts/report_excerpts.py`` from that run. Verdict SIGNOFF OPEN, 25 checks passed
+(among them bench 16 of 16, gate-level simulation 24 of 24, RTL 6 of 6, mutants, equivalence, frozen
+9 of 9, LVS, DRC, routing), open:
+
+- slack: hold -4.705 ps at FF in both modes, the scan path above, one endpoint in each mode; setup
+  +5.368 ps,
+- electrical: slew, 5 pins at SS and 10 at FF, worst 0.3277 ns at SS (the ``test_mode`` port net)
+  and 0.3312 ns at FF (``scan_en`` into ``g_shadow[6].u_pair_gate.icg_clone_10/SE``), all of them
+  the base revision's own,
+- power and ir: the same ``tool:`` refusal of a macro power of zero.
+
+The ECO checks passed: ``scripts/eco_count.tcl`` counted 398 cells added, resized or moved (limit
+400) and 48 removed; ``scripts/check_routed.tcl`` on the run's extraction read the loop at +105.7 ps
+at SS and an SLVT share of 3.4%; the scan shift simulation passed on all 16 chains. The loop on
+global-route estimates (``flow/scripts/eco_loop.tcl``) read +119.3 ps on the base database and +81.4 ps
+on the ECO database; that estimate is not the routed figure, which is the extraction's above.
 
 Not done
 --------
 
-- Views of either revision were not rebuilt on R6 and E4.
-- The hold miss above, and a fix stage run under make at a fixed eight threads.
+- The hold miss above (taken up by the hold stage of run E5).
+- The fix stage ran at two threads by hand, not under make at a fixed eight threads.
 - ``make signoff`` from an empty build folder has not run at this commit.

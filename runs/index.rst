@@ -27,7 +27,7 @@ R4   1474a1b      GDS and sign-off (**)     -19.8     -0.174      +2.6   0      
 E3   a2e33c7      ECO, R5 global route      -162.6    n/a         +5.8   n/a       n/a  334 counted      n/a
 R5   1ef6088      repair, stopped (****)    -33.0     n/a         -5.8   0         0    60,955 (synth)   n/a
 R6   a3ea459      GDS and sign-off (**)     +5.5      0           +3.0   0         0    60,955 (synth)   n/a
-E4   cba764a+     ECO of R6, GDS, sign-off  +5.4      0           -4.7   0         0    398 counted      n/a
+E4   59fa8f6      ECO of R6, GDS, sign-off  +5.4      0           -4.7   0         0    398 counted      n/a
 ===  ===========  ========================  ========  ==========  =====  ========  ===  ===============  =============
 
 (*) S1 and P0 ran on the RTL of the first integration while it was still being edited, so their
@@ -43,8 +43,8 @@ on the 82 windows that the command checked).
 E2's WNS is the hypothesis loop's slack at global route before the ECO's repair, on R2's database.
 R4's sign-off run counted 116,657 markers in the stock rules.
 
-E4's figures are the sign-off command's on the ECO revision's database before the flavour swaps
-(the swaps leave setup and hold as they were); its routed loop is +105.7 ps after them.
+E4's figures are the sign-off command's recorded run on the ECO revision's database after the
+flavour swaps (``7_1_eco_fix.odb``); its routed loop is +105.7 ps.
 
 E3's WNS is the loop's slack at the end of trial F, the one E3 trial that ran to its end (see its
 record). (****) R5's row gives the routed, extracted figures before its routed repair.

@@ -22,10 +22,11 @@ R5's, as their stamps allowed, and no single `make signoff` of an empty build fo
 commit. The merge-rule ECO revision was built on R6's final database (run E4, record *Run E4: merge-rule ECO
 on run R6's final database*): 398 cells counted against 400, routed with no violation, and the
 routed loop at +105.7 ps after a flavour-swap stage (+92.4 ps before it, on the sign-off run's
-extraction). Its sign-off run before the swaps passed 25 checks (bench 16 of 16, gate-level
-simulation, equivalence, frozen, LVS, DRC) and missed hold by 4.7 ps at FF on one scan path into a
-new register; that miss and the slew pins are listed in `signoff/pending`. The sign-off run after the
-swaps had not finished at this commit. No views were rebuilt, and no release has been declared.
+extraction). Its recorded sign-off run after the swaps (commit 59fa8f6, the ECO revision's rows of
+`runs/signoff.csv`) ends SIGNOFF OPEN with 25 checks passed (bench 16 of 16, gate-level simulation,
+equivalence, frozen, LVS, DRC) and misses hold by 4.7 ps at FF on one scan path into a new register,
+besides the base revision's slew pins and the `tool:` rows; these are listed in `signoff/pending`.
+No views were rebuilt, and no release has been declared.
 
 ![Floorplan of run R6](doc/images/floorplan.png)
 
@@ -94,8 +95,8 @@ Open:
 - Power and ir (`tool:` rows): the command refuses the locked `macro_mw` of 0.0.
 - No `make signoff` from an empty build folder at this commit; R6 reused R5's stages by their stamps.
 - The merge-rule ECO revision (run E4): hold -4.7 ps at FF on one scan path into a new register (a
-  delay buffer needs a detailed route, not run); sign-off of the swapped database not finished; no
-  views of either revision on R6 or E4; no release.
+  delay buffer needs a detailed route, not run); no views of either revision on R6 or E4; no
+  release.
 - Four surviving mutants of the base design, each traced to RTL lines that leave it uncatchable at the
   ports (record *Surviving mutants of the base design*).
 

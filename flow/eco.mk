@@ -2,8 +2,10 @@
 #
 # The patched sources are copied to $(ECO_SRC) by eco/apply.sh and synthesized
 # there with the base flow's script. The ECO stage then edits a copy of the
-# base database into $(ECO_FLOW_DIR)/7_eco.odb, and the fix stage swaps cell
-# flavours on the routed result into $(ECO_FLOW_DIR)/7_1_eco_fix.odb.
+# base database into $(ECO_FLOW_DIR)/7_eco.odb, the fix stage swaps cell
+# flavours on the routed result into $(ECO_FLOW_DIR)/7_1_eco_fix.odb, and the
+# hold stage buffers the register pins that still miss hold on its extraction
+# into $(ECO_FLOW_DIR)/7_2_eco_hold.odb.
 
 ECO_SRC := $(BUILD)/eco/src
 ECO_SYNTH_DIR := $(ECO_SRC)/build/synth
@@ -12,7 +14,7 @@ ECO_FLOW_DIR := $(BUILD)/flow_eco
 ECO_BASE_ODB := $(FLOW_DIR)/6_final.odb
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_LIMIT := 400
-ECO_FINAL := $(ECO_FLOW_DIR)/7_1_eco_fix.odb
+ECO_FINAL := $(ECO_FLOW_DIR)/7_2_eco_hold.odb
 
 .PHONY: eco eco-place eco-synth eco-checks eco-signoff
 
@@ -52,9 +54,20 @@ $(ECO_FLOW_DIR)/7_1_eco_fix.sha: $(ECO_FLOW_DIR)/7_eco.odb FORCE
 	@flow/stamp.sh $@ "$$(openroad -version)" $(ECO_FLOW_DIR)/7_eco.odb $(ECO_BASE_ODB) flow/scripts/7_1_eco_fix.tcl \
 	  flow/scripts/views_spef.tcl flow/scripts/clock_lib.tcl $(SHARED_SCRIPTS) $(ECO_SRC)/$(SDC_FUNC) $(ECO_SRC)/$(SDC_SHIFT) flow/config.mk
 
-$(ECO_FINAL): $(ECO_FLOW_DIR)/7_1_eco_fix.sha
+$(ECO_FLOW_DIR)/7_1_eco_fix.odb: $(ECO_FLOW_DIR)/7_1_eco_fix.sha
 	mkdir -p $(ECO_FLOW_DIR)/logs
 	$(ECO_RUN) openroad -no_init -exit -threads $(THREADS) flow/scripts/7_1_eco_fix.tcl 2>&1 | tee $(ECO_FLOW_DIR)/logs/7_1_eco_fix.log
+	test -f $@
+
+# Hold buffers on the routed database after the swaps
+$(ECO_FLOW_DIR)/7_2_eco_hold.sha: $(ECO_FLOW_DIR)/7_1_eco_fix.odb FORCE
+	@flow/stamp.sh $@ "$$(openroad -version)" $(ECO_FLOW_DIR)/7_1_eco_fix.odb $(ECO_BASE_ODB) flow/scripts/7_2_eco_hold.tcl \
+	  flow/scripts/eco_lib.tcl flow/scripts/views_spef.tcl flow/scripts/clock_lib.tcl $(SHARED_SCRIPTS) \
+	  $(ECO_SRC)/$(SDC_FUNC) $(ECO_SRC)/$(SDC_SHIFT) flow/config.mk
+
+$(ECO_FLOW_DIR)/7_2_eco_hold.odb: $(ECO_FLOW_DIR)/7_2_eco_hold.sha
+	mkdir -p $(ECO_FLOW_DIR)/logs
+	$(ECO_RUN) openroad -no_init -exit -threads $(THREADS) flow/scripts/7_2_eco_hold.tcl 2>&1 | tee $(ECO_FLOW_DIR)/logs/7_2_eco_hold.log
 	test -f $@
 
 # The edit, placement and repair alone, up to 7_eco_place.odb, with no

@@ -2,7 +2,7 @@
 #
 # make views builds the base revision from the flow's final database. For the
 # merge-rule revision, name its database and revision:
-#   make views VIEWS_ODB=build/flow_eco/7_1_eco_fix.odb VIEWS_REVISION=prach_engine_eco
+#   make views VIEWS_ODB=build/flow_eco/7_2_eco_hold.odb VIEWS_REVISION=prach_engine_eco
 
 .PHONY: views
 

@@ -16,11 +16,8 @@ figure below names the run that gave it. Most come from run R6, the current base
 the RTL of commit 65e8be5. R6 kept run R5's stages up to detailed routing, because their content
 stamps were unchanged, and its routed repair is that of commit 8cd6d48. R6 is not signed off (see
 the README for its sign-off figures). Its power and drop checks cannot run (see Power), and 12 pins
-on the ``test_mode`` and ``scan_en`` nets are up to 8 ps over the slew limit. The views, models and
-chain trace below were built from a later database of R6 that added a slew repair stage. That stage
-was dropped, because its route cost setup and hold, so they differ from the final database in 10
-buffers on those nets and in the wires that its route moved. The clock tree, pins and grid are the
-same in both, and the views must be built again from the final database before hand-off. Where R6
+on the ``test_mode`` and ``scan_en`` nets are up to 8 ps over the slew limit. The views, models,
+pin table, orientation check and chain trace below were built from R6's final database. Where R6
 gave no figure, the table names the earlier run that did.
 
 Views
@@ -28,7 +25,7 @@ Views
 
 ``make views`` builds the views of the base revision from the flow's final database into
 ``build/views/prach_engine/``. The merge-rule revision is built from its own database, for example
-``make views VIEWS_ODB=build/flow_eco/7_eco.odb VIEWS_REVISION=prach_engine_eco``, into
+``make views VIEWS_ODB=build/flow_eco/7_2_eco_hold.odb VIEWS_REVISION=prach_engine_eco``, into
 ``build/views/prach_engine_eco/``. The views are built, not kept in the repository. Every file
 names the block ``prach_engine``, whichever revision it comes from.
 
@@ -67,7 +64,7 @@ again. They list ``VDD`` and ``VSS`` as plain input pins without arcs.
 
 The platform gives one set of extraction rules, so the three SPEF files carry the same parasitics.
 Run R6's SS file is identical, apart from its date line, to the one that the sign-off command
-extracted from the same database (the slew stage's). The written SDC files name the reference registers of the port
+extracted from the same final database in R6's recorded run. The written SDC files name the reference registers of the port
 budgets (see below) by their instance names in the netlist of the same revision.
 
 ``make views`` ends with ``flow/scripts/views_check.tcl``, which fails the build when a view does not
@@ -83,8 +80,8 @@ match the database that it was written from:
 - the models' SDC has no ``set_driving_cell``, and each mode's SDC has both clocks at that mode's
   periods
 
-We built the base views of run R6 from its final database with ``make views THREADS=2``, which took
-about 10 minutes, and every check passed:
+The base views of run R6 were built from its final database with ``make -j2 views THREADS=4``, which
+took 5 minutes, and every check passed:
 
 .. list-table:: View checks on run R6's final database
    :header-rows: 1
@@ -98,14 +95,14 @@ about 10 minutes, and every check passed:
    * - Netlist
      - pass, one module with all 654 signal port bits
    * - Parasitics
-     - pass, 71,166 nets in each file, the number of routed signal nets in the database
+     - pass, 71,156 nets in each file, the number of routed signal nets in the database
    * - Timing models
-     - pass, 656 pins and 1,030 timing groups in each, ``core_clk`` insertion 410.1 ps at SS,
-       303.1 ps at TT and 240.0 ps at FF
+     - pass, 656 pins and 1,030 timing groups in each, ``core_clk`` insertion 409.8 ps at SS,
+       302.9 ps at TT and 239.9 ps at FF
    * - Constraints
      - pass, no ``set_driving_cell`` in the models' SDC, both clocks at the periods of each mode
 
-The check was also seen to fail, on a copy of R6's views with the abstract 0.72 um too tall and an
+The check was also seen to fail, on a copy of views of an earlier R6 database with the abstract 0.72 um too tall and an
 FF model that carried the SS delays. It failed the abstract's size and the order of the insertion
 delays, and passed everything else.
 
@@ -352,9 +349,34 @@ straps, and the SoC can exchange one for the other without changing its floorpla
 has its own netlist, timing models, parasitics and scan chains (the new flop joins an existing
 chain), and the SoC must use the views of the revision that it places.
 
-Only the base revision's views were built for these notes, from run R6's final database. The
-merge-rule ECO on R6 had not yet written its database (``7_eco.odb``), so that revision's views were
-neither built nor checked, and no figure in these notes is the merge-rule revision's.
+The merge-rule revision's views were built from its final database (run E5's
+``7_2_eco_hold.odb``, the ECO on R6) with ``make -j2 views THREADS=4
+VIEWS_ODB=build/flow_eco/7_2_eco_hold.odb VIEWS_REVISION=prach_engine_eco``, which took 8 minutes,
+and every check passed:
+
+.. list-table:: View checks of the merge-rule revision, run E5
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Layout, abstract, netlist
+     - pass, as for the base revision: the same extent, 656 pins, ``VDD`` and ``VSS`` on M9, 654
+       signal port bits
+   * - Parasitics
+     - pass, 71,422 nets in each file; the SS file is identical, apart from its date line, to the
+       one that the sign-off command extracted in run E5
+   * - Timing models
+     - pass, 656 pins and 1,030 timing groups in each, ``core_clk`` insertion 409.8 ps at SS,
+       302.9 ps at TT and 239.9 ps at FF; the clock-tree paths on the clock pins differ from the
+       base revision's by 0.3 ps at most
+   * - Constraints
+     - pass, as for the base revision
+
+The pin table that ``scripts/pin_table.tcl`` writes from the merge-rule revision's database is
+identical to the base revision's, and the orientation check below gave the same results on its
+abstract. Its chains are those of the base revision with 18 more flops: 661 or 662 flops on each
+of chains 0 to 14 and 117 on chain 15 (10,035 scan flops), traced and shifted by
+``scripts/check_scan_shift.sh`` in the ECO checks of run E5.
 
 Two engines
 -----------
@@ -405,7 +427,6 @@ What was not checked
 - Routing over or between the engines, and DRC of the two layouts side by side. The orientation check
   above uses the abstract and the tracks only.
 - Capture-mode timing (``test_mode`` at 1, ``scan_en`` at 0), and chains joined across blocks.
-- The merge-rule revision's views, which were not built on R6 (see Two revisions).
 - The block's drop and power on R6. The sign-off command's ``power`` and ``ir`` checks stop with an
   error on R6 (see Power), and the project's stand-in was last run on R2.
 - The Liberty and the SPEF at corners of their own: the models differ by corner, but the parasitics

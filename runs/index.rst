@@ -28,6 +28,8 @@ E3   a2e33c7      ECO, R5 global route      -162.6    n/a         +5.8   n/a    
 R5   1ef6088      repair, stopped (****)    -33.0     n/a         -5.8   0         0    60,955 (synth)   n/a
 R6   a3ea459      GDS and sign-off (**)     +5.5      0           +3.0   0         0    60,955 (synth)   n/a
 E4   59fa8f6      ECO of R6, GDS, sign-off  +5.4      0           -4.7   0         0    398 counted      n/a
+E5   a39cb62+     ECO hold stage, sign-off  +5.5      0           +3.0   0         0    399 counted      n/a
+R7   70f55da      routed repair, stopped    -18.6     n/a         -2.7   0         0    n/a              n/a
 ===  ===========  ========================  ========  ==========  =====  ========  ===  ===============  =============
 
 (*) S1 and P0 ran on the RTL of the first integration while it was still being edited, so their
@@ -44,7 +46,11 @@ E2's WNS is the hypothesis loop's slack at global route before the ECO's repair,
 R4's sign-off run counted 116,657 markers in the stock rules.
 
 E4's figures are the sign-off command's recorded run on the ECO revision's database after the
-flavour swaps (``7_1_eco_fix.odb``); its routed loop is +105.7 ps.
+flavour swaps (``7_1_eco_fix.odb``); its routed loop is +105.7 ps. E5's are the sign-off command's
+recorded run on the hold stage's database (``7_2_eco_hold.odb``), at a39cb62 with the stale
+pending hold row removed (the commit that adds E5's record). R7 ran on branch ``r7``; its
+figures are the flow's own extraction of the routed database before its routed repair, which was
+stopped.
 
 E3's WNS is the loop's slack at the end of trial F, the one E3 trial that ran to its end (see its
 record). (****) R5's row gives the routed, extracted figures before its routed repair.
@@ -70,3 +76,5 @@ Records:
 - *Run R6: routed repair with every signal net routed again*
 - *Surviving mutants of the base design*
 - *Run E4: merge-rule ECO on run R6's final database*
+- *Run E5: hold stage on the routed ECO database*
+- *Run R7: test_mode buffered before placement (trial, stopped)*

@@ -19,14 +19,16 @@ the slew limit, and `power` and `ir` stop with an error on the locked `macro_mw`
 `tool:` row, tried again on R6). `make checks` passes on R6 (floorplan, routed loop +135.4 ps,
 SLVT 3.1%, four-state reset, scan shift of all 16 chains). R6 is not a run from a clean checkout: its first stages came from
 R5's, as their stamps allowed, and no single `make signoff` of an empty build folder has run at this
-commit. The merge-rule ECO revision was built on R6's final database (run E4, record *Run E4: merge-rule ECO
-on run R6's final database*): 398 cells counted against 400, routed with no violation, and the
-routed loop at +105.7 ps after a flavour-swap stage (+92.4 ps before it, on the sign-off run's
-extraction). Its recorded sign-off run after the swaps (commit 59fa8f6, the ECO revision's rows of
-`runs/signoff.csv`) ends SIGNOFF OPEN with 25 checks passed (bench 16 of 16, gate-level simulation,
-equivalence, frozen, LVS, DRC) and misses hold by 4.7 ps at FF on one scan path into a new register,
-besides the base revision's slew pins and the `tool:` rows; these are listed in `signoff/pending`.
-No views were rebuilt, and no release has been declared.
+commit. The merge-rule ECO revision was built on R6's final database (runs E4 and E5, records *Run E4:
+merge-rule ECO on run R6's final database* and *Run E5: hold stage on the routed ECO database*): 399
+cells counted against 400, routed with no violation, the routed loop at +105.7 ps after a
+flavour-swap stage (+92.4 ps before it), and one hold buffer placed and routed by a hold stage. Its
+recorded sign-off run (run E5, commit a39cb62 with the stale pending hold row removed, the ECO
+revision's rows of `runs/signoff.csv`) ends SIGNOFF OPEN with 26 checks passed and none failed:
+setup +5.5 ps and hold +3.0 ps at every corner and mode, bench 16 of 16, gate-level simulation,
+equivalence, frozen, LVS and DRC pass; open are the base revision's slew pins and the `tool:` rows,
+all in `signoff/pending`. The views of both revisions were built and checked (see
+*Integration notes*); no release has been declared.
 
 ![Floorplan of run R6](doc/images/floorplan.png)
 
@@ -94,9 +96,18 @@ Open:
   (46.2 ps).
 - Power and ir (`tool:` rows): the command refuses the locked `macro_mw` of 0.0.
 - No `make signoff` from an empty build folder at this commit; R6 reused R5's stages by their stamps.
-- The merge-rule ECO revision (run E4): hold -4.7 ps at FF on one scan path into a new register (a
-  delay buffer needs a detailed route, not run); no views of either revision on R6 or E4; no
-  release.
+- The merge-rule ECO revision (run E5): the base revision's slew pins (5 at SS, 10 at FF) and the
+  `tool:` rows; no release.
+- The flow's hold view of the loop registers (found in run E5): `report_loop_slack` and
+  `reserve_loop_margin` in `flow/scripts/lib.tcl` give the loop registers' clock pins a setup
+  uncertainty of their own, which in OpenSTA also drops the SDC's 8 ps of hold uncertainty on them, so
+  every hold repair after them is 8 ps too kind on those registers. The sign-off command reads the
+  SDC alone and is not affected, and R6 meets hold there; the ECO's hold stage sets the value back.
+  The fix in `lib.tcl` restarts both revisions' flows and was not made.
+- Run R7 (branch `r7`, record *Run R7: test_mode buffered before placement*): with `test_mode`
+  released with `scan_en` before placement and a 20% slew margin at global route, the routed
+  database had no slew violator on the flow's own extraction, but its routed repair was stopped for
+  time, so R7 has no sign-off figure and is not merged.
 - Four surviving mutants of the base design, each traced to RTL lines that leave it uncatchable at the
   ports (record *Surviving mutants of the base design*).
 

@@ -63,6 +63,23 @@ Figures are run R6's (flow of commit a3ea459, RTL of commit 65e8be5) unless a ro
 | Scan chains | all shift | 16 chains pass (10,017 scan flops) | scan shift check |
 | Coverage, mutants | 90%; 26 of 30 | pass | sign-off |
 
+The merge-rule revision's figures are run E5's (its recorded sign-off run on
+`build/flow_eco/7_2_eco_hold.odb`, commit a39cb62 with the stale pending hold row removed, and the
+ECO checks of the same `make eco-signoff`):
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock, setup | 1.0 GHz at SS | +5.5 ps (SS) | sign-off |
+| Hold, both modes | none at SS, TT, FF | +16.0 ps (SS), +10.6 ps (TT), +3.0 ps (FF) | sign-off |
+| Hypothesis loop slack, one cycle | +100 ps routed | +105.7 ps (SS, the sign-off run's extraction); +135.4 ps on the base | `scripts/check_routed.tcl` |
+| Cells added, resized or moved | at most 400 | 399 (48 removed) | `scripts/eco_count.tcl` |
+| Macros, grid, clock tree | frozen, exceptions listed | pass (9 of 9) | sign-off, frozen |
+| Data slew | Liberty limits | 5 pins over at SS, 10 at FF (the base revision's), worst 327.7 ps at SS and 331.2 ps at FF | sign-off |
+| Power, static IR drop | 2% per rail | not measured by the command (error) | sign-off |
+| Bench with the merge-rule runs, gate-level simulation, equivalence, LVS, DRC | pass | pass (16 of 16 bench runs) | sign-off |
+| Scan chains | balanced within one flop, all shift | 661 to 662 flops on chains 0 to 14, 16 chains pass | scan shift check |
+| SLVT share | at most 32% | 3.4% | routed check |
+
 ## Closed and open
 
 Closed up to run R6 (records: *Runs R2 and R3: closure of R1's misses*, *Trials C2: port registers
@@ -141,7 +158,10 @@ is read from `$FLOW_HOME/platforms/asap7`. Nothing else is installed.
 `make signoff` from a clean checkout took about four hours for the base revision in run R4 at ten
 threads: synthesis to detailed placement 28 minutes, the clock tree 11, global routing with its repair
 38, detailed routing 63 (27.9 GB), the routed repair 48 (29.6 GB), and the final stage, sign-off run
-and own checks 47. Two detailed routes do not fit beside each other in 47 GB.
+and own checks 47. Two detailed routes do not fit beside each other in 47 GB. The merge-rule
+revision adds about three and a half hours at eight threads (runs E4 and E5): the ECO stage 90
+minutes with its detailed route, the flavour swaps 16 (at two threads), the hold stage 70, and its sign-off run
+and checks 35 to 60; no single `make signoff` of both revisions has run.
 
 `.ci/run` calls `make ci`. Each stage is redone when the content of its inputs changes, not their
 dates, and every stage runs with a fixed thread count (`THREADS`, 4 by default, 10 for the flow part of CI).

@@ -13,12 +13,15 @@ set_global_routing_layer_adjustment $signal_bottom_layer-$signal_top_layer 0.25
 # electrical repair leave its 10,000 scan enable pins on one net, whose slew
 # then reaches the data paths through the gates that it meets (2.4 ns on a
 # bank chip enable in run P2). It is released for the electrical repair so
-# that it gets a buffer tree.
+# that it gets a buffer tree. test_mode is released with it: buffer_ports
+# skips an input under case analysis, and held, the test_mode port net kept
+# its 189 um from the south pin unbuffered to the end (0.328 ns of slew at SS
+# against 0.32 ns in run R6).
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Timing repair at SS
 repair_timing -setup

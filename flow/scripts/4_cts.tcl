@@ -75,11 +75,11 @@ report_worst_slack -min
 # The clock gate clones take their test enable from the scan_en tree that
 # placement built, so scan_en is released again for the electrical repair.
 # Held, its nets are constant and are skipped (1.9 ns of slew on the clones'
-# SE pins in run R2).
+# SE pins in run R2). test_mode is released with it, as at placement.
 hold_clock_tree 1
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -hold -hold_margin $hold_margin_ps -repair_tns 100
 detailed_placement
 estimate_parasitics -placement

@@ -23,12 +23,16 @@ report_worst_slack -min
 # scan_en is released for the electrical repair, as in the tree stage: held
 # constant, its nets are skipped, and the clock gates' SE pins that the tree
 # stage left within the limit on placement estimates went over it on the
-# routed wires (218 pins at 0.469 ns against 0.32 ns in run R4). The 10%
-# slew margin is for the detailed route, which no later design repair sees.
+# routed wires (218 pins at 0.469 ns against 0.32 ns in run R4). The slew
+# margin is for the detailed route, which no later design repair sees: with
+# 10% six scan enable leaves of 58 to 63 clock gate SE pins each, whose slew
+# is the wire's own (0.014 ns at the driver, 0.335 ns at the far gate at FF),
+# still read up to 0.335 ns at sign-off in run R6, so it is 20%. test_mode is
+# released with scan_en, as at placement.
 hold_clock_tree 1
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10
-set_case_analysis 0 [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_design.rpt

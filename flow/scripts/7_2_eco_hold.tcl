@@ -27,22 +27,6 @@ set max_in_row 3
 # result is timed again on a fresh extraction in a session of its own.
 set hold_margin_ps 5.0
 
-# The loop registers' clock pins get a setup uncertainty of their own in
-# report_loop_slack (lib.tcl), and a pin's uncertainty replaces the clock's
-# for hold too, so the SDC's 8 ps of hold uncertainty is dropped on those
-# pins from then on. On det_own[13]_reg/SI that read +3.3 ps where the SDC
-# gives -4.7 ps, which is why the ECO stage, whose scan hold check runs
-# after a loop report, left the miss. This stage sets the SDC's value back
-# on those pins after each loop report.
-set core_hold_uncertainty_ps 8.0
-proc keep_loop_hold_uncertainty {} {
-  set pins {}
-  foreach register [hyp_loop_registers] {
-    lappend pins [get_pins [get_full_name $register]/CLK]
-  }
-  set_clock_uncertainty -hold $::core_hold_uncertainty_ps $pins
-}
-
 proc extract {odb spef} {
   exec env VIEWS_CORNER=SS VIEWS_ODB=$odb VIEWS_SPEF=$spef \
     VIEWS_RCX_RULES=$::platform_dir/rcx_patterns.rules \
@@ -99,7 +83,6 @@ if {[info exists ::env(ECO_HOLD_REPORT)]} {
   set hold [report_hold "After the route"]
   set setup [report_setup "After the route"]
   report_loop_slack $stage
-  keep_loop_hold_uncertainty
   report_check_types -max_slew -violators > $report_dir/${stage}_slew_after.rpt
   if {$hold < 0} {
     utl::warn FLW 91 [format "hold still misses by %.1f ps on the routed database" $hold]
@@ -121,7 +104,6 @@ read_parasitics $spef_before
 set hold_before [report_hold "Before the buffers"]
 set setup_before [report_setup "Before the buffers"]
 report_loop_slack ${stage}_input
-keep_loop_hold_uncertainty
 
 # Pins that miss hold
 #
@@ -241,8 +223,18 @@ dict for {name entry} $short {
       $before [expr {$count + 1}] $slack]
   }
 }
+
+# With no buffer the database is the fix stage's, so its stream and
+# extraction are taken as they are rather than routed again.
 if {[llength $added] == 0} {
   puts "Hold: no buffer needed"
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+  write_verilog $build_dir/$stage.v
+  file copy -force $build_dir/7_1_eco_fix.gds $build_dir/$stage.gds
+  file copy -force $spef_before $build_dir/$stage.spef
+  exec env ECO_HOLD_REPORT=1 openroad -no_init -exit -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
+  exit
 }
 
 # Placement of the buffers alone

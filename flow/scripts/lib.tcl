@@ -337,28 +337,35 @@ proc hyp_loop_registers {} {
 # the loop registers with more setup uncertainty than the SDC's 30 ps, in
 # the flow only. It replaces the SDC's value on those pins and stays through
 # a read_sdc, and it is set again after every read_sdc all the same.
+# A pin's uncertainty replaces the clock's for hold as well, so the SDC's
+# hold value is set on the same pins each time. Left out, the loop registers
+# lost their 8 ps of hold uncertainty in every later hold repair and check
+# of a session (a scan hold miss of 4.7 ps read as +3.3 ps in run E5).
 set loop_margin_ps 120.0
 set core_setup_uncertainty_ps 30.0
+set core_hold_uncertainty_ps 8.0
 
 proc reserve_loop_margin {} {
-  global loop_margin_ps core_setup_uncertainty_ps
+  global loop_margin_ps core_setup_uncertainty_ps core_hold_uncertainty_ps
   set pins {}
   foreach register [hyp_loop_registers] {
     lappend pins [get_pins [get_full_name $register]/CLK]
   }
   set_clock_uncertainty -setup [expr {$core_setup_uncertainty_ps + $loop_margin_ps}] $pins
+  set_clock_uncertainty -hold $core_hold_uncertainty_ps $pins
 }
 
 # Worst setup slack of the hypothesis loop, against the SDC alone. read_sdc
 # leaves a pin's uncertainty in place, so the margin is taken off by hand.
 proc report_loop_slack {stage} {
-  global report_dir core_setup_uncertainty_ps
+  global report_dir core_setup_uncertainty_ps core_hold_uncertainty_ps
   set registers [hyp_loop_registers]
   set pins {}
   foreach register $registers {
     lappend pins [get_pins [get_full_name $register]/CLK]
   }
   set_clock_uncertainty -setup $core_setup_uncertainty_ps $pins
+  set_clock_uncertainty -hold $core_hold_uncertainty_ps $pins
   report_checks -path_delay max -to $registers -format full_clock_expanded -digits 1 > $report_dir/${stage}_loop.rpt
   set path [lindex [find_timing_paths -to $registers -path_delay max] 0]
   puts [format "Hypothesis loop slack (%s, %d registers): %.1f ps, %s to %s" $stage [llength $registers] \

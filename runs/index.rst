@@ -30,6 +30,7 @@ R6   a3ea459      GDS and sign-off (**)     +5.5      0           +3.0   0      
 E4   59fa8f6      ECO of R6, GDS, sign-off  +5.4      0           -4.7   0         0    398 counted      n/a
 E5   a39cb62+     ECO hold stage, sign-off  +5.5      0           +3.0   0         0    399 counted      n/a
 R7   70f55da      routed repair, stopped    -18.6     n/a         -2.7   0         0    n/a              n/a
+R8   e01cb7b      GDS and sign-off (**)     +7.2      0           +3.4   0         0    60,955 (synth)   9,638
 ===  ===========  ========================  ========  ==========  =====  ========  ===  ===============  =============
 
 (*) S1 and P0 ran on the RTL of the first integration while it was still being edited, so their
@@ -38,7 +39,7 @@ netlists match no single commit.
 (***) R3's global-route figures include the flow's 120 ps loop margin; the loop itself had +120.2 ps. R3's
 detailed routing was killed when memory ran out.
 
-(**) R1's, R2's, R4's and R6's WNS, TNS and hold are the sign-off command's, on extracted parasitics, and its DRC of 0
+(**) R1's, R2's, R4's, R6's and R8's WNS, TNS and hold are the sign-off command's, on extracted parasitics, and its DRC of 0
 counts the markers outside the 16 rules that stock blocks break too (43,821 markers lie in those,
 on the 82 windows that the command checked).
 
@@ -50,7 +51,7 @@ flavour swaps (``7_1_eco_fix.odb``); its routed loop is +105.7 ps. E5's are the 
 recorded run on the hold stage's database (``7_2_eco_hold.odb``), at a39cb62 with the stale
 pending hold row removed (the commit that adds E5's record). R7 ran on branch ``r7``; its
 figures are the flow's own extraction of the routed database before its routed repair, which was
-stopped.
+stopped. R8 ran from an empty build folder in a fresh clone of commit e01cb7b.
 
 E3's WNS is the loop's slack at the end of trial F, the one E3 trial that ran to its end (see its
 record). (****) R5's row gives the routed, extracted figures before its routed repair.
@@ -78,3 +79,4 @@ Records:
 - *Run E4: merge-rule ECO on run R6's final database*
 - *Run E5: hold stage on the routed ECO database*
 - *Run R7: test_mode buffered before placement (trial, stopped)*
+- *Run R8: full run with test_mode buffered and the loop registers' hold uncertainty kept*

@@ -9,8 +9,8 @@ at 1.0 GHz, with 21 fakeram macros, and is placed twice in the SoC (one engine p
 
 **Status: not signed off.** Run R8 (commit e01cb7b, `make signoff THREADS=10` in a fresh clone with an
 empty build folder) built the base revision from synthesis to GDS with no router or DRC violation.
-Its sign-off run (`runs/signoff.csv`, recorded with `--record`) ends SIGNOFF OPEN with 26 checks
-passed and none failed. It meets setup and hold at every corner and mode, the data and clock slew
+Its sign-off run (the base rows of `runs/signoff.csv`, recorded with `--record`; the ECO rows are
+still run E5's) ends SIGNOFF OPEN with 26 checks passed and none failed. It meets setup and hold at every corner and mode, the data and clock slew
 limits and the port-register skew, and passes DRC, LVS, routing, equivalence, gate-level
 simulation, crossings, coverage and mutants. Only `power` and `ir` stay open: they stop with an
 error on the locked `macro_mw` value of 0.0 (`tool:` rows in `signoff/pending`, tried again on R8).

@@ -5,6 +5,10 @@
 # in both directions. A bump's 16 um pad lands on every M9 strap of its rail
 # that runs under it, so each such strap gets four points spread over the
 # pad's height. A strap counts when its centre lies under the pad.
+#
+# The straps stop short of the die edge, so a pad in the top or bottom row
+# can hang over a strap's end. Its points are kept on the strap's metal,
+# since a point off the metal stops the analysis (unconnected shape).
 # Run as: ODB=build/flow/2_pdn.odb OUT=FILE openroad -no_init -exit scripts/bump_sources.tcl
 set pitch 50.0
 set pad 16.0
@@ -22,7 +26,8 @@ proc m9_straps {block net_name dbu} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+        lappend straps [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] \
+          [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
       }
     }
   }
@@ -42,7 +47,7 @@ foreach {net first} {VDD 25.0 VSS 50.0} {
       incr bumps
       set under 0
       foreach strap $straps {
-        lassign $strap xl xh
+        lassign $strap xl xh yl yh
         if {abs(($xl + $xh) / 2 - $x) > $pad / 2} {
           continue
         }
@@ -50,7 +55,9 @@ foreach {net first} {VDD 25.0 VSS 50.0} {
         set width [expr {$xh - $xl}]
         set step [expr {($pad - $width) / ($points_per_strap - 1)}]
         for {set k 0} {$k < $points_per_strap} {incr k} {
-          lappend points [format {["M9", %.3f, %.3f]} [expr {($xl + $xh) / 2}] [expr {$y - $pad / 2 + $width / 2 + $k * $step}]]
+          set point_y [expr {$y - $pad / 2 + $width / 2 + $k * $step}]
+          set point_y [expr {min(max($point_y, $yl + $width / 2), $yh - $width / 2)}]
+          lappend points [format {["M9", %.3f, %.3f]} [expr {($xl + $xh) / 2}] $point_y]
         }
       }
       if {$under == 0} {

@@ -395,12 +395,12 @@ straps, and the SoC can exchange one for the other without changing its floorpla
 has its own netlist, timing models, parasitics and scan chains (the new flop joins an existing
 chain), and the SoC must use the views of the revision that it places.
 
-The merge-rule revision's views were built from its final database (run E5's
-``7_2_eco_hold.odb``, the ECO on R6) with ``make -j2 views THREADS=4
-VIEWS_ODB=build/flow_eco/7_2_eco_hold.odb VIEWS_REVISION=prach_engine_eco``, which took 8 minutes,
+The merge-rule revision's views were built from its final database (run E6's
+``7_2_eco_hold.odb``, the ECO on R8) with ``make views THREADS=3
+VIEWS_ODB=build/flow_eco/7_2_eco_hold.odb VIEWS_REVISION=prach_engine_eco``, which took 11 minutes,
 and every check passed:
 
-.. list-table:: View checks of the merge-rule revision, run E5
+.. list-table:: View checks of the merge-rule revision, run E6
    :header-rows: 1
 
    * - Check
@@ -409,12 +409,12 @@ and every check passed:
      - pass, as for the base revision: the same extent, 656 pins, ``VDD`` and ``VSS`` on M9, 654
        signal port bits
    * - Parasitics
-     - pass, 71,422 nets in each file; the SS file is identical, apart from its date line, to the
-       one that the sign-off command extracted in run E5
+     - pass, 71,611 nets in each file; each file differs only in its date line from the one that
+       the sign-off command extracted in run E6
    * - Timing models
-     - pass, 656 pins and 1,030 timing groups in each, ``core_clk`` insertion 409.8 ps at SS,
-       302.9 ps at TT and 239.9 ps at FF; the clock-tree paths on the clock pins differ from the
-       base revision's by 0.3 ps at most
+     - pass, 656 pins and 1,030 timing groups in each, ``core_clk`` insertion 405.8 ps at SS,
+       298.4 ps at TT and 235.1 ps at FF; the clock-tree paths on the clock pins differ from the
+       base revision's (R8) by 0.9 ps at most
    * - Constraints
      - pass, as for the base revision
 
@@ -422,7 +422,11 @@ The pin table that ``scripts/pin_table.tcl`` writes from the merge-rule revision
 identical to the base revision's, and the orientation check below gave the same results on its
 abstract. Its chains are those of the base revision with 18 more flops: 661 or 662 flops on each
 of chains 0 to 14 and 117 on chain 15 (10,035 scan flops), traced and shifted by
-``scripts/check_scan_shift.sh`` in the ECO checks of run E5.
+``scripts/check_scan_shift.sh`` in the ECO checks of run E6.
+
+The merge-rule revision is not signed off. Besides the ``power`` and ``ir`` checks of both
+revisions, 13 pins at SS are over the slew limit by up to 10.8 ps in E6, all on one net that the
+ECO loads with ten new gates (see the README). Its timing models carry that net's delays as routed.
 
 Two engines
 -----------

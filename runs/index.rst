@@ -31,6 +31,8 @@ E4   59fa8f6      ECO of R6, GDS, sign-off  +5.4      0           -4.7   0      
 E5   a39cb62+     ECO hold stage, sign-off  +5.5      0           +3.0   0         0    399 counted      n/a
 R7   70f55da      routed repair, stopped    -18.6     n/a         -2.7   0         0    n/a              n/a
 R8   e01cb7b      GDS and sign-off (**)     +7.2      0           +3.4   0         0    60,955 (synth)   9,638
+E6   2a3572e (+)  ECO of R8, GDS, sign-off  +7.1      0           +3.4   0         0    400 counted      9,671
+F1   61228c8      sign-off of R8 and E6     +7.2      0           +3.4   0         0    60,955 (synth)   9,638
 ===  ===========  ========================  ========  ==========  =====  ========  ===  ===============  =============
 
 (*) S1 and P0 ran on the RTL of the first integration while it was still being edited, so their
@@ -52,6 +54,12 @@ recorded run on the hold stage's database (``7_2_eco_hold.odb``), at a39cb62 wit
 pending hold row removed (the commit that adds E5's record). R7 ran on branch ``r7``; its
 figures are the flow's own extraction of the routed database before its routed repair, which was
 stopped. R8 ran from an empty build folder in a fresh clone of commit e01cb7b.
+
+(+) E6 built the merge-rule revision on R8's database in R8's build folder, with the flow stages of
+e01cb7b (5354ca5 and 2a3572e change none of their inputs); its figures are the sign-off command's
+run at 2a3572e, which failed only on the slew rows that 61228c8 lists as pending. F1 reran both
+sign-off configurations and the checks at 61228c8 on R8's and E6's databases and rebuilt nothing;
+its row gives the base revision, and its merge-rule figures equal E6's.
 
 E3's WNS is the loop's slack at the end of trial F, the one E3 trial that ran to its end (see its
 record). (****) R5's row gives the routed, extracted figures before its routed repair.
@@ -80,3 +88,5 @@ Records:
 - *Run E5: hold stage on the routed ECO database*
 - *Run R7: test_mode buffered before placement (trial, stopped)*
 - *Run R8: full run with test_mode buffered and the loop registers' hold uncertainty kept*
+- *Run E6: merge-rule ECO on run R8's final database*
+- *Run F1: release sign-off of both revisions*

@@ -7,22 +7,24 @@ successive PRACH occasions. Detections go out on a 128-bit AXI4-Stream and next-
 a 64-bit valid/ready port in the 312.5 MHz beam-control clock domain. The block is built flat in ASAP7
 at 1.0 GHz, with 21 fakeram macros, and is placed twice in the SoC (one engine per antenna panel).
 
-**Status: not signed off.** Run R8 (commit e01cb7b, `make signoff THREADS=10` in a fresh clone with an
-empty build folder) built the base revision from synthesis to GDS with no router or DRC violation.
-Its sign-off run (the base rows of `runs/signoff.csv`, recorded with `--record`; the ECO rows are
-still run E5's) ends SIGNOFF OPEN with 26 checks passed and none failed. It meets setup and hold at every corner and mode, the data and clock slew
-limits and the port-register skew, and passes DRC, LVS, routing, equivalence, gate-level
-simulation, crossings, coverage and mutants. Only `power` and `ir` stay open: they stop with an
-error on the locked `macro_mw` value of 0.0 (`tool:` rows in `signoff/pending`, tried again on R8).
-`make checks` on R8 gives the routed loop at +129.8 ps, SLVT 3.0% and the floorplan and four-state
-reset checks passing. The same `make signoff` was stopped at the end of the session before the
-merge-rule revision's stages, so the merge-rule revision has not been built on R8 yet. Its figures
-below are still those of runs E4 and E5 (records *Run E4: merge-rule ECO on run R6's final
-database* and *Run E5: hold stage on the routed ECO database*), on run R6's database under the flow
-before commit e01cb7b: 399 cells counted against 400, the routed loop at +105.7 ps, and SIGNOFF
-OPEN with 26 checks passed and none failed (setup +5.5 ps, hold +3.0 ps), with R6's slew pins and
-the `tool:` rows open. The views of both revisions were last built from R6 and E5 (see *Integration
-notes*). No release has been declared.
+**Status: release 1.0, not signed off.** Release 1.0 is the commit that adds the record of run F1
+(tag `release-1.0`). F1 is a `make signoff THREADS=10` at commit 61228c8, whose inputs the release
+keeps unchanged, in the build folder that runs R8 and E6 had built from empty (record *Run F1: release sign-off of both revisions*). Run R8 (commit e01cb7b) built the base
+revision from synthesis to GDS in a fresh clone with an empty build folder, and its `make signoff`
+was stopped by the end of a session before the merge-rule revision's stages. Run E6 (`make
+eco-signoff` in the same folder, at commits whose stage inputs equal e01cb7b's) then built the
+merge-rule revision on R8's final database. F1 rebuilt nothing, because every content stamp
+matched, and ran both sign-off configurations and the project's checks on both revisions.
+
+The base revision ends SIGNOFF OPEN with 26 checks passed and none failed. It meets setup and hold
+at every corner and mode, the slew, clock slew and port-register limits, and passes DRC, LVS,
+routing, equivalence, gate-level simulation, crossings, coverage and mutants. Only `power` and `ir`
+stay open, as `tool:` rows in `signoff/pending`: the command (1.6d) stops on the locked `macro_mw`
+of 0.0. The project's stand-in drop analysis on R8 gives 1.35 to 1.70% against 2%. The merge-rule
+revision adds 400 counted cells (the limit) and keeps the loop at +108.3 ps routed, and fails only
+the slew limit: 13 pins at SS on one base gate that the ECO loads with ten new gates, up to 10.8 ps
+over (listed in `signoff/pending`, record *Run E6: merge-rule ECO on run R8's final database*). The
+views of both revisions were built from R8 and E6 (see *Integration notes*).
 
 ![Floorplan of run R8](doc/images/floorplan.png)
 
@@ -33,8 +35,9 @@ red, scheduler brown, beam commands purple; other cells grey) and the signal pin
 
 ## Targets and results
 
-Figures are run R8's (commit e01cb7b, its recorded sign-off run and the `make checks` of the same
-`make signoff`) unless a row says otherwise.
+Figures are run F1's (commit 61228c8, its recorded sign-off run of the base revision and the `make
+checks` of the same `make signoff`, on run R8's final database) unless a row says otherwise. R8's own
+sign-off run gave the same figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -45,42 +48,45 @@ Figures are run R8's (commit e01cb7b, its recorded sign-off run and the `make ch
 | Clock slew at TT | 60 ps | 39.8 ps | sign-off |
 | Port registers from the mean arrival | 50 ps | 42.6 ps | sign-off |
 | Data slew | Liberty limits | pass (13 of 13 items) | sign-off |
-| Static IR drop | 2% per rail | not measured by the command (error); own stand-in 1.38% (VDD), 1.67% (VSS) on R2, same grid | run R2, `scripts/ir_explore` |
+| Static IR drop | 2% per rail | not measured by the command (error); own stand-in 1.35% (VDD), 1.41% (VSS) with the bumps' feed points as strap-wide squares, 1.59% and 1.70% as 0.2 um squares | R8's database and instance power, `scripts/ir_explore` |
 | DRC, LVS | no error beyond a stock block's | pass (0 markers outside the stock rules) | sign-off |
 | Equivalence, crossings, structure, gate-level simulation | pass | pass | sign-off |
 | Throughput | profile cycles x lanes at most 256 | 64 cycles x 4 lanes = 256 | bench workload run |
 | Placed cells | about 50,000 (ceiling 100,000) | 60,955 synthesized, 70,117 placed | sign-off |
 | Outline | at most 39,102 um2, height/width 1.35 to 1.45 | 167.616 x 233.28 um, 1.39 | sign-off, goals |
-| Starting utilization | 56% | 56.0% | floorplan check (R4) |
-| Channel density | under 55%, hypothesis region under 60% | 49.0%, 49.1%, hypothesis 51.6% | floorplan check (R4, same placement) |
+| Starting utilization | 56% | 56.0% | floorplan check |
+| Channel density | under 55%, hypothesis region under 60% | 49.2%, 49.3%, hypothesis 51.8% (final database) | floorplan check |
 | SLVT share | at most 32% | 3.0% (2,071 of 70,117 cells) | routed check |
 | East-west wire over the bank array (DR14) | on M6 | M6 47.7%, M2 29.8%, M4 22.5% (M2 and M4 in the channels) | run R2, `scripts/report_bank_wiring.py` |
 | Scan chains | all shift | 16 chains pass (10,017 scan flops) | scan shift check |
 | Coverage, mutants | 90%; 26 of 30 | pass | sign-off |
 
-The merge-rule revision's figures are run E5's (its recorded sign-off run on
-`build/flow_eco/7_2_eco_hold.odb`, commit a39cb62 with the stale pending hold row removed, and the
-ECO checks of the same `make eco-signoff`):
+The merge-rule revision's figures are run F1's (its recorded sign-off run on
+`build/flow_eco/7_2_eco_hold.odb` of run E6, and the ECO checks of the same `make signoff`). E6's
+own sign-off run gave the same figures and failed on the slew rows before they were listed as
+pending.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS | +5.5 ps (SS) | sign-off |
-| Hold, both modes | none at SS, TT, FF | +16.0 ps (SS), +10.6 ps (TT), +3.0 ps (FF) | sign-off |
-| Hypothesis loop slack, one cycle | +100 ps routed | +105.7 ps (SS, the sign-off run's extraction); +135.4 ps on R6, its base | `scripts/check_routed.tcl` |
-| Cells added, resized or moved | at most 400 | 399 (48 removed) | `scripts/eco_count.tcl` |
+| Core clock, setup | 1.0 GHz at SS | +7.1 ps (SS), +140.6 ps (TT), +196.2 ps (FF); shift mode +235.0 ps (SS) | sign-off |
+| Hold, both modes | none at SS, TT, FF | +26.8 ps (SS), +16.8 ps (TT), +3.4 ps (FF) | sign-off |
+| Hypothesis loop slack, one cycle | +100 ps routed | +108.3 ps (SS, the sign-off run's extraction); +129.8 ps on R8, its base | `scripts/check_routed.tcl` |
+| Cells added or moved | at most 400 | 400 counted with resized cells (320 added, 80 resized, 13 moved; 48 removed) | `scripts/eco_count.tcl` |
 | Macros, grid, clock tree | frozen, exceptions listed | pass (9 of 9) | sign-off, frozen |
-| Data slew | Liberty limits | 5 pins over at SS, 10 at FF (the base revision's), worst 327.7 ps at SS and 331.2 ps at FF | sign-off |
+| Data slew | Liberty limits | **missed**: 13 pins at SS in both modes, worst 330.8 ps against 320 ps, on one net (`_026548_`) | sign-off |
+| Clock slew, port registers | 60 ps, 50 ps | 44.4 ps, 41.9 ps | sign-off |
 | Power, static IR drop | 2% per rail | not measured by the command (error) | sign-off |
 | Bench with the merge-rule runs, gate-level simulation, equivalence, LVS, DRC | pass | pass (16 of 16 bench runs) | sign-off |
 | Scan chains | balanced within one flop, all shift | 661 to 662 flops on chains 0 to 14, 16 chains pass | scan shift check |
-| SLVT share | at most 32% | 3.4% | routed check |
+| SLVT share | at most 32% | 3.2% (2,266 of 70,389 cells) | routed check |
 
 ## Closed and open
 
-Closed up to run R8 (records: *Runs R2 and R3: closure of R1's misses*, *Trials C2: port registers
+Closed up to run F1 (records: *Runs R2 and R3: closure of R1's misses*, *Trials C2: port registers
 and the tree's last levels*, *Run R4: full flow from a clean checkout, with the routed repair*, *Run
 R6: routed repair with every signal net routed again*, *Run R8: full run with test_mode buffered and
-the loop registers' hold uncertainty kept*):
+the loop registers' hold uncertainty kept*, *Run E6: merge-rule ECO on run R8's final database*,
+*Run F1: release sign-off of both revisions*):
 
 - RTL-4 and RTL-5 (one phase flop per lane, report count selected by `rpt_tready`), port traces equal
   to the frozen RTL's in all ten runs.
@@ -101,22 +107,34 @@ the loop registers' hold uncertainty kept*):
 - Power grid of 2 um M8 and M9 straps every 6.48 um and M7 every 5.4 um, bumps fed as 16 um pads.
 - The plan form of the loop (`restructure/`, record of run L1) and the ECO revision with the bit
   clear reproduce the frozen RTL's port traces in every bench run (see the ECO section below).
+- The merge-rule ECO on R8 (run E6): 400 counted cells, the loop at +108.3 ps routed, setup and
+  hold met, frozen macros, grid and tree, and the ECO checks passing.
+- Hand-off views of both revisions from R8 and E6, every view check passing, and the integration
+  notes from the same runs.
+- The drop analysis's feed points stay on their M9 straps (seven points of the top `VDD` bump row
+  lay beyond the strap ends in R8's configuration).
 
 Open:
 
 - Power and ir (`tool:` rows): the command refuses the locked `macro_mw` of 0.0 (signoff 1.6d, tried
-  again on R6 and R8).
-- The merge-rule ECO revision has not been built on R8. R8's `make signoff` was stopped at the end
-  of the session after the base revision's sign-off run and checks, so the ECO stages, its sign-off
-  run and its checks have not run under commit e01cb7b. Its last figures are run E5's on R6.
-- No release: no single `make signoff` of both revisions has finished. On this machine it takes
-  about nine hours (R8's base part five hours 20 minutes to its sign-off verdict, the ECO part
-  about three and a half hours in E4 and E5), more than one working session.
+  again on R6, R8, E6 and F1, and with `--only power` on R8). It writes its instance table first:
+  each 256x64 draws 2.83 mW from its view (3.03 mW with the locked 0.2 mW), each 64x64 3.66 mW and
+  the 64x28 2.82 mW, so every macro meets the estimate that the drop analysis needs. The
+  project's stand-in is the only drop figure (1.35 to 1.70%).
+- The merge-rule revision misses the slew limit on 13 pins at SS (up to 10.8 ps over). The ECO hangs
+  ten new gates on the base revision's `NOR2x1` `_072264_`, and its flavour swap would be the
+  401st counted cell. Scan splices and the loop's swaps took the rest of the limit (record of run
+  E6). A fix needs a change to the ECO stage and a new ECO run of about two and a half hours.
+  The limit in the statement of work is on cells added or moved, and `scripts/eco_count.tcl` counts
+  resized cells (flavour swaps included) as well. That stricter count was kept.
+- The release run is not one uninterrupted `make signoff`: a full run of both revisions takes about
+  seven and a half hours here (R8's base part five hours 20 minutes, E6's ECO part two hours ten
+  minutes), so it was split by a session stop and completed by F1 in the same build folder.
 - Setup margin: the full reroute after the routed repair took 28 ps of the 35 ps kept in hand in R8
   (+35.0 ps before it, +7.2 ps at sign-off), and 30 to 50 ps in R6's two passes, so the margin is
   thin.
 - Port registers: the sign-off limit of 50 ps passes, but the specification's own 30 ps is missed
-  (42.6 ps in R8).
+  (42.6 ps in R8 and F1, 41.9 ps in the merge-rule revision).
 - Four surviving mutants of the base design, each traced to RTL lines that leave it uncatchable at the
   ports (record *Surviving mutants of the base design*).
 
@@ -151,11 +169,12 @@ is read from `$FLOW_HOME/platforms/asap7`. Nothing else is installed.
 sign-off verdict in run R8 at ten threads: synthesis to detailed placement 28 minutes, the clock
 tree 12, global routing with its repair 42, detailed routing 95 (26.5 GB), the routed repair 107
 (30.2 GB), the final stage 3 and the sign-off run 33 (up to 21.5 GB in use on the machine), then
-`make checks` about 10. Two detailed routes, or a detailed route beside a sign-off run, do not fit
-in 47 GB. The merge-rule revision adds about three and a half hours at eight threads (runs E4 and
-E5): the ECO stage 90 minutes with its detailed route, the flavour swaps 16 (at two threads), the
-hold stage 70 (its route is now skipped when no pin needs a buffer), and its sign-off run and
-checks 35 to 60.
+`make checks` about 10. The merge-rule revision took two hours ten minutes at ten threads in run
+E6: ECO synthesis 2 minutes, the ECO stage 67 with its detailed route (43 minutes, 31.7 GB), the
+flavour swaps 12, the hold stage 10 (no buffer was needed, so it kept the routing), the sign-off
+run 29 and the ECO checks 9. Two detailed routes, or a detailed route beside a sign-off run, do not
+fit in 47 GB. With every stamp matching, `make signoff` reruns only the two sign-off runs and the
+checks (80 minutes in run F1).
 
 `.ci/run` calls `make ci`. Each stage is redone when the content of its inputs changes, not their
 dates, and every stage runs with a fixed thread count (`THREADS`, 4 by default, 10 for the flow part of CI).

@@ -159,6 +159,7 @@ is read from `$FLOW_HOME/platforms/asap7`. Nothing else is installed.
 | `make place` | floorplan, power grid, global placement with scan stitching, repair and detailed placement into `build/flow/` |
 | `make route`, `make fix`, `make final` | clock trees, global and detailed routing, the routed repair on extracted parasitics with fill, and the final database, DEF, netlist and GDS |
 | `make signoff` | every stage to the final database, the full sign-off run with `--record`, `make checks`, then the ECO revision's stage, sign-off run and checks (`make eco-signoff`) |
+| `make views` | hand-off views of the base revision into `build/views/prach_engine/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) and their checks; `VIEWS_ODB=build/flow_eco/7_2_eco_hold.odb VIEWS_REVISION=prach_engine_eco` for the merge-rule revision |
 | `make checks` | the project's own checks on the final database: floorplan and scan targets, SLVT share and routed loop slack, four-state reset simulation, scan shift simulation |
 | `scripts/trace_compare.sh A B` | port traces of every bench run for two RTL revisions, cycle by cycle |
 | `scripts/check_reset_x.sh` | four-state reset simulation of the RTL in Icarus |

@@ -103,9 +103,16 @@ block net is the old winner of an entry, and its loads take the new winner. The 
 followed back through gates of the same family and copied back to proved nets. After the edit every
 changed pin is proved against its ECO net again, and the stage stops if one is not.
 
-The new registers join the nearest leaf net of their clock and one of the shortest scan chains of
-their clock. Within those chains the place costs its detour, plus 50 um for each neighbour on another
-leaf net, since the skew to it would need hold buffers on the shift path.
+The new registers join the nearest leaf net of their clock. Each is spliced into a scan chain of its
+clock where the chain passes close by, at most two to a chain, and the cheapest splice of all is made
+first. A place costs its detour, with the wire from the block flop ahead counted three times, since
+that flop keeps its size and the wire loads its functional output, plus 50 um for each neighbour on
+another leaf net, since the skew to it would need hold buffers on the shift path. The chains are then
+balanced within one flop again by handing flops over at their ends, where the ports of neighbouring
+chains sit side by side. Run E6 kept the balance during the splice instead, so every chain had to
+take a register, and those that pass far from the new logic were spliced 50 to 110 um away. Two block
+flops then needed a faster flavour for slew on their outputs, and the stage ran out of cells for a
+third driver.
 
 Rectification also substitutes twins. Where the block computes an entry's winner on two nets (the
 second with ``det_go`` folded in, or inside an ``AO21`` with a third input), the nets whose value is

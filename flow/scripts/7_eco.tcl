@@ -673,72 +673,14 @@ foreach id [dict keys $clock_leaves] {
 }
 
 # Scan
-#
-# Each new register joins one of the shortest chains of its clock, so that
-# the chains stay within one flop of each other. The place in the chain costs
-# its detour, and a neighbour on another leaf net of the clock costs 50 um
-# more, since the skew to it would need hold buffers on the shift path.
-set chains [scan_chains $block]
-set leaf_penalty [dbu 50]
-foreach inst $added {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+set registers [lmap inst $added {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set inst
+  } else {
     continue
   }
-  set clock [clock_source [$inst findITerm CLK]]
-  set leaf [[$inst findITerm CLK] getNet]
-  set here [inst_centre $inst]
-  set shortest ""
-  dict for {chain flops} $chains {
-    if {[llength $flops] > 0 && [clock_source [[lindex $flops 0] findITerm CLK]] eq $clock
-        && ($shortest eq "" || [llength $flops] < $shortest)} {
-      set shortest [llength $flops]
-    }
-  }
-  if {$shortest eq ""} {
-    utl::error FLW 78 "no scan chain on clock $clock"
-  }
-  set best ""
-  dict for {chain flops} $chains {
-    if {[llength $flops] != $shortest || [clock_source [[lindex $flops 0] findITerm CLK]] ne $clock} {
-      continue
-    }
-    set points [list [list [bterm_centre [find_port "scan_in\[$chain\]"]] ""]]
-    foreach flop $flops {
-      lappend points [list [inst_centre $flop] [[$flop findITerm CLK] getNet]]
-    }
-    lappend points [list [bterm_centre [find_port "scan_out\[$chain\]"]] ""]
-    for {set position 0} {$position <= [llength $flops]} {incr position} {
-      lassign [lindex $points $position] before before_leaf
-      lassign [lindex $points [expr {$position + 1}]] after after_leaf
-      set cost [expr {[distance $before $here] + [distance $here $after] - [distance $before $after]}]
-      foreach neighbour [list $before_leaf $after_leaf] {
-        if {$neighbour ne "" && $neighbour ne $leaf} {
-          set cost [expr {$cost + $leaf_penalty}]
-        }
-      }
-      if {$best eq "" || $cost < $best_cost} {
-        set best [list $chain $position]
-        set best_cost $cost
-      }
-    }
-  }
-  lassign $best chain position
-  set flops [dict get $chains $chain]
-  if {$position < [llength $flops]} {
-    set successor [[lindex $flops $position] findITerm SI]
-  } else {
-    set successor [find_port "scan_out\[$chain\]"]
-  }
-  set shift_net [$successor getNet]
-  $successor disconnect
-  [$inst findITerm SI] connect $shift_net
-  $successor connect [[$inst findITerm QN] getNet]
-  lappend touched $shift_net
-  dict set chains $chain [linsert $flops $position $inst]
-  puts "ECO register [$inst getName] joins scan chain $chain at position [expr {$position + 1}] of [expr {[llength $flops] + 1}]"
-}
-set lengths [lmap chain [dict keys $chains] {llength [dict get $chains $chain]}]
-puts "Scan chain lengths: $lengths"
+}]
+lappend touched {*}[join_scan_chains $block $registers]
 
 # Global route of the touched nets
 #

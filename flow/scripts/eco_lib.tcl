@@ -245,6 +245,226 @@ proc scan_chains {block} {
   return $chains
 }
 
+# Scan splice
+#
+# Each new register is spliced into a chain of its clock where the chain
+# passes close by, and the chains are then balanced again by handing flops
+# over at their ends, next to the scan ports. With the balance kept during
+# the splice, as in run E6, every chain had to take a register, and the
+# chains that pass far from the new logic were spliced 50 to 110 um away,
+# so that two block flops, held at their size, missed slew on their QN.
+# The wire from a block flop to the new register counts three times, since
+# that flop keeps its size and the wire hangs on its functional output. A
+# neighbour on another leaf net of the clock costs 50 um more, since the
+# skew to it would need hold buffers on the shift path.
+proc splice_cost {chain flops register new_ids} {
+  set leaf_penalty [dbu 50]
+  set held_weight 3
+  set leaf [[$register findITerm CLK] getNet]
+  set here [inst_centre $register]
+  set points [list [list [bterm_centre [find_port "scan_in\[$chain\]"]] "" 1]]
+  foreach flop $flops {
+    set held [expr {![dict exists $new_ids [$flop getId]]}]
+    lappend points [list [inst_centre $flop] [[$flop findITerm CLK] getNet] $held]
+  }
+  lappend points [list [bterm_centre [find_port "scan_out\[$chain\]"]] "" 0]
+  set best ""
+  for {set position 0} {$position <= [llength $flops]} {incr position} {
+    lassign [lindex $points $position] before before_leaf held
+    lassign [lindex $points [expr {$position + 1}]] after after_leaf
+    set ahead [distance $before $here]
+    if {$held} {
+      set ahead [expr {$ahead * $held_weight}]
+    }
+    set cost [expr {$ahead + [distance $here $after] - [distance $before $after]}]
+    foreach neighbour [list $before_leaf $after_leaf] {
+      if {$neighbour ne "" && $neighbour ne $leaf} {
+        set cost [expr {$cost + $leaf_penalty}]
+      }
+    }
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $position]
+    }
+  }
+  return $best
+}
+
+# Pin that ends a chain. The scan output has a port buffer, and may have hold
+# buffers ahead of it, which stay with the port when its chain changes.
+proc port_sink {chain} {
+  set sink [find_port "scan_out\[$chain\]"]
+  while {1} {
+    set driver [driver_inst [$sink getNet]]
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return $sink
+    }
+    set sink [lindex [inputs_of $driver] 0]
+  }
+}
+
+# Pin that takes the shift data at a place in a chain
+proc chain_sink {chain flops position} {
+  if {$position < [llength $flops]} {
+    return [[lindex $flops $position] findITerm SI]
+  }
+  return [port_sink $chain]
+}
+
+# Moves each pin to its net, in two passes, since two pins may trade nets.
+proc reconnect {pairs} {
+  foreach {sink net} $pairs {
+    $sink disconnect
+  }
+  foreach {sink net} $pairs {
+    $sink connect $net
+  }
+  return [lmap {sink net} $pairs {set net}]
+}
+
+# The last flop of a chain becomes the first of the next one.
+proc pass_last_flop {chains from to} {
+  set flops [dict get $chains $from]
+  set next [dict get $chains $to]
+  set flop_sink [chain_sink $from $flops [expr {[llength $flops] - 1}]]
+  set port [port_sink $from]
+  set next_sink [chain_sink $to $next 0]
+  set nets [reconnect [list $port [$flop_sink getNet] $flop_sink [$next_sink getNet] $next_sink [$port getNet]]]
+  dict set chains $to [linsert $next 0 [lindex $flops end]]
+  dict set chains $from [lrange $flops 0 end-1]
+  return [list $chains $nets]
+}
+
+# The first flop of a chain becomes the last of the one before.
+proc take_first_flop {chains to from} {
+  set flops [dict get $chains $to]
+  set next [dict get $chains $from]
+  if {[llength $next] < 2} {
+    utl::error FLW 80 "scan chain $from is too short to give a flop to chain $to"
+  }
+  set port [port_sink $to]
+  set flop_sink [chain_sink $from $next 0]
+  set after_sink [chain_sink $from $next 1]
+  set nets [reconnect [list $flop_sink [$port getNet] $port [$after_sink getNet] $after_sink [$flop_sink getNet]]]
+  dict set chains $to [concat $flops [list [lindex $next 0]]]
+  dict set chains $from [lrange $next 1 end]
+  return [list $chains $nets]
+}
+
+# Returns the nets whose pins changed
+proc join_scan_chains {block registers} {
+  set most_per_chain 2
+  set chains [scan_chains $block]
+  set chain_clock [dict create]
+  set new_ids [dict create]
+  set joined [dict create]
+  dict for {chain flops} $chains {
+    if {[llength $flops] > 0} {
+      dict set chain_clock $chain [clock_source [[lindex $flops 0] findITerm CLK]]
+      dict set joined $chain 0
+    }
+  }
+  set register_clock [dict create]
+  foreach register $registers {
+    dict set new_ids [$register getId] 1
+    set clock [clock_source [$register findITerm CLK]]
+    if {$clock ni [dict values $chain_clock]} {
+      utl::error FLW 78 "no scan chain on clock $clock"
+    }
+    dict set register_clock [$register getId] $clock
+  }
+
+  # Splices, cheapest first
+  set touched {}
+  set costs [dict create]
+  set waiting $registers
+  while {[llength $waiting] > 0} {
+    set best ""
+    foreach register $waiting {
+      set clock [dict get $register_clock [$register getId]]
+      dict for {chain flops} $chains {
+        if {![dict exists $chain_clock $chain] || [dict get $chain_clock $chain] ne $clock
+            || [dict get $joined $chain] >= $most_per_chain} {
+          continue
+        }
+        set key "[$register getId] $chain"
+        if {![dict exists $costs $key]} {
+          dict set costs $key [splice_cost $chain $flops $register $new_ids]
+        }
+        lassign [dict get $costs $key] cost position
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $register $chain $position]
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 79 "no scan chain can take [llength $waiting] more new registers"
+    }
+    lassign $best cost register chain position
+    set flops [dict get $chains $chain]
+    set successor [chain_sink $chain $flops $position]
+    lappend touched {*}[reconnect [list $successor [[$register findITerm QN] getNet] [$register findITerm SI] [$successor getNet]]]
+    dict set chains $chain [linsert $flops $position $register]
+    dict incr joined $chain
+    set waiting [lsearch -all -inline -exact -not $waiting $register]
+    foreach key [dict keys $costs "* $chain"] {
+      dict unset costs $key
+    }
+    if {$position == 0} {
+      set ahead [bterm_centre [find_port "scan_in\[$chain\]"]]
+    } else {
+      set ahead [inst_centre [lindex $flops [expr {$position - 1}]]]
+    }
+    puts [format "ECO register %s joins scan chain %d at position %d of %d, %.1f um after the flop ahead" \
+      [$register getName] $chain [expr {$position + 1}] [expr {[llength $flops] + 1}] \
+      [expr {[distance $ahead [inst_centre $register]] / double([$block getDbUnitsPerMicron])}]]
+  }
+
+  # Balance
+  #
+  # The chains of a clock are taken in the order of their ports, and each
+  # end passes its surplus to the next chain or takes its shortage from it.
+  # The ports of neighbouring chains sit side by side, and so do the flops at
+  # their ends. A chain ends at the mean length rounded down, or up where its
+  # own surplus or the one handed down asks for it.
+  foreach clock [lsort -unique [dict values $chain_clock]] {
+    set order {}
+    set total 0
+    dict for {chain flops} $chains {
+      if {[dict exists $chain_clock $chain] && [dict get $chain_clock $chain] eq $clock} {
+        lappend order [list $chain [lindex [bterm_centre [find_port "scan_in\[$chain\]"]] 0] [lindex [bterm_centre [find_port "scan_in\[$chain\]"]] 1]]
+        incr total [llength $flops]
+      }
+    }
+    set order [lmap item [lsort -integer -index 2 [lsort -integer -index 1 $order]] {lindex $item 0}]
+    set floor [expr {$total / [llength $order]}]
+    set longer [expr {$total % [llength $order]}]
+    set carry 0
+    for {set index 0} {$index < [llength $order] - 1} {incr index} {
+      set chain [lindex $order $index]
+      set next [lindex $order [expr {$index + 1}]]
+      set have [llength [dict get $chains $chain]]
+      set left [expr {[llength $order] - $index}]
+      set target $floor
+      if {$longer > 0 && ($have > $floor || $longer >= $left)} {
+        set target [expr {$floor + 1}]
+        incr longer -1
+      }
+      while {[llength [dict get $chains $chain]] > $target} {
+        lassign [pass_last_flop $chains $chain $next] chains nets
+        lappend touched {*}$nets
+        puts "Scan chain $chain passes its last flop to chain $next"
+      }
+      while {[llength [dict get $chains $chain]] < $target} {
+        lassign [take_first_flop $chains $chain $next] chains nets
+        lappend touched {*}$nets
+        puts "Scan chain $chain takes the first flop of chain $next"
+      }
+    }
+  }
+  puts "Scan chain lengths: [lmap chain [dict keys $chains] {llength [dict get $chains $chain]}]"
+  return [lsort -unique $touched]
+}
+
 proc find_port_quiet {name} {
   set block [ord::get_db_block]
   foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {

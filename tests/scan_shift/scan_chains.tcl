@@ -230,6 +230,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts [format "Chain %2d: %-8s %4d flops, %4d inversions" $chain $clock [llength $flops] $inversions]
 }
 
+# Chains of one clock end within one flop of each other
+set lengths [dict create]
+foreach item $chains {
+  lassign $item chain clock flops
+  dict lappend lengths $clock [llength $flops]
+}
+dict for {clock counts} $lengths {
+  set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+  if {$spread > 1} {
+    lappend problems "the chains on $clock differ by $spread flops ([join $counts { }])"
+  }
+}
+
 # Scan flops that no chain reaches would go untested
 set scan_flops {}
 set outside {}

@@ -75,18 +75,20 @@ stage found four drivers over the limit. We compared their nets on R8's and E6's
 ======================================  ====================  =======================  ==================
 Driver                                  R8                    E6                       Cause
 ======================================  ====================  =======================  ==================
-``_072264_`` (``NOR2x1``, R)            3 loads, 12.9 um      13 loads, 13.1 um        ten new gates
-``...g_bin.power[8]_reg`` (``SDFHx1``)  7 loads, 7.0 um       7 loads, 23.5 um         scan splice
-``...high_low_q[18]_reg`` (``SDFHx1``)  2 loads, 0.7 um       2 loads, 27.2 um         scan splice
-``det_own[13]_reg`` (``SDFHx1``, new)    none                  2 loads, 33.5 um         scan splice
+``_072264_`` (``NOR2x1``, R)            3 loads, 51.4 um      13 loads, 52.4 um        ten new gates
+``...g_bin.power[8]_reg`` (``SDFHx1``)  7 loads, 27.4 um      7 loads, 94.0 um         scan splice
+``...high_low_q[18]_reg`` (``SDFHx1``)  2 loads, 2.1 um       2 loads, 108.8 um        scan splice
+``det_own[13]_reg`` (``SDFHx1``, new)    none                  2 loads, 133.7 um        scan splice
 ======================================  ====================  =======================  ==================
 
-(Lengths are the half-perimeter of the pins.) ``_072264_`` gates ``det_valid``, and the new
+(Lengths are the half-perimeter of the cell centres on the net, from R8's final database and E6's
+hold stage database. The first version of this table gave them divided by four, from a probe that
+took the wrong database unit.) ``_072264_`` gates ``det_valid``, and the new
 own-parent logic takes it in ten places. The others are scan splices: a new ``det_own`` flop in
 the hypothesis table takes the place of a chain neighbour that sat next to its predecessor, so the
-predecessor's ``QN`` now drives 23 to 34 um of wire, and an ``SDFHx1`` output reaches 330 to 390 ps
+spliced ``QN`` nets now span 94 to 134 um, and an ``SDFHx1`` output reaches 330 to 390 ps
 of slew there. ``det_own[2]`` and ``det_own[13]`` both went between ``high_low_q[18]`` and
-``high_low_q[17]`` of lane 2, whose flops are 0.7 um apart. The stitching keeps the chains within one flop and prefers neighbours on the new
+``high_low_q[17]`` of lane 2, whose flops are about 2 um apart. The stitching keeps the chains within one flop and prefers neighbours on the new
 flop's own clock leaf, and the table's new flops sit on leaves whose other flops are elsewhere.
 
 The fix stage swapped the drivers to SL in turn. ``det_own[13]_reg`` was free, since the ECO

@@ -680,7 +680,8 @@ set registers [lmap inst $added {
     continue
   }
 }]
-lappend touched {*}[join_scan_chains $block $registers]
+set scan_nets [join_scan_chains $block $registers]
+lappend touched {*}$scan_nets
 
 # Global route of the touched nets
 #
@@ -800,6 +801,27 @@ set known [lmap inst [$block getInsts] {$inst getId}]
 # cell and a new cell's size does not.
 set repair_moves {-skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
 estimate_parasitics -placement
+
+# New cells on the loop paths under the goal take the SL flavour first. They
+# cost nothing against the limit, while every block gate that the repair
+# speeds up in their place counts (76 in run E6 and 82 in run E7).
+proc faster_flavour {inst} {
+  if {![regexp {^(.+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> stem]
+      || [$::db findMaster ${stem}_ASAP7_75t_SL] eq "NULL"} {
+    return 0
+  }
+  replace_cell [get_cells -of_objects [sta_pin [output_of $inst]]] [lindex [get_lib_cells */${stem}_ASAP7_75t_SL] 0]
+  return 1
+}
+set fast_cells 0
+foreach name [loop_path_cells $loop_goal_ps 400] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [dict exists $new_ids [$inst getId]]} {
+    incr fast_cells [faster_flavour $inst]
+  }
+}
+puts "ECO: $fast_cells new cells on loop paths under $loop_goal_ps ps take the SL flavour"
+estimate_parasitics -placement
 reserve_loop_margin
 repair_timing -setup -repair_tns 100 -sequence sizeup -skip_buffering {*}$repair_moves
 report_loop_slack 7_eco_sized
@@ -882,6 +904,48 @@ if {[llength $short] > 0} {
 report_loop_slack 7_eco_reverted
 reserve_loop_margin
 
+# Block cells that drive new loads or a spliced scan net take the SL flavour
+# where a pin of the net comes within 40 ps of the libraries' 320 ps slew
+# limit on this estimate. In run E6 the worst such driver read 311 ps here
+# and 331 ps routed, and its swap no longer fitted in the limit after the
+# route. These swaps count against the limit like any resize.
+set slew_guard_ps 280.0
+set loaded_nets $scan_nets
+foreach inst $added {
+  foreach iterm [inputs_of $inst] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND CLOCK}} {
+      lappend loaded_nets [$iterm getNet]
+    }
+  }
+}
+set slew_cells 0
+foreach net [lsort -unique $loaded_nets] {
+  set driver [driver_inst $net]
+  if {$driver eq "" || [dict exists $new_ids [$driver getId]] || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+  }
+  if {$worst < $slew_guard_ps} {
+    continue
+  }
+  set master_name [[$driver getMaster] getName]
+  if {[faster_flavour $driver]} {
+    if {![dict exists $neighbours [$driver getId]]} {
+      dict set neighbours [$driver getId] $master_name
+    }
+    incr slew_cells
+    puts [format "ECO: %s (%s) to SL for %.1f ps of slew on %s" [$driver getName] $master_name $worst [$net getName]]
+  } else {
+    utl::warn FLW 84 [format "%s (%s) has %.1f ps of slew on %s and no faster flavour" [$driver getName] $master_name $worst [$net getName]]
+  }
+}
+if {$slew_cells > 0} {
+  estimate_parasitics -placement
+}
+
 # Hold repair buffers only nets whose loads are all new cells. On a net that
 # also loads a held cell, such as a new register's QN that feeds the next
 # flop of its scan chain, it stops with RSZ-3009 instead of skipping the net.
@@ -955,6 +1019,13 @@ global_route -allow_congestion -congestion_report_file $report_dir/7_eco_congest
 # insert_buffer stopped with signal 11 on the first of them.
 set scan_hold_buffer BUFx2_ASAP7_75t_R
 set scan_pins {}
+foreach net $scan_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend scan_pins $iterm
+    }
+  }
+}
 foreach id [dict keys $clock_leaves] {
   set inst [odb::dbInst_getInst $block $id]
   lappend scan_pins [$inst findITerm SI]

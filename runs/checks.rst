@@ -37,3 +37,8 @@ committed, and failed as it should.
 - ``scripts/check_floorplan.tcl`` on the final database of R1 first counted the fillers as cells and
   gave channel densities of 100.1%, which it rightly failed; fillers and decaps are now left out of
   the band densities.
+- The chain balance in ``tests/scan_shift/scan_chains.tcl`` (the trace of
+  ``scripts/check_scan_shift.sh``) on a copy of run E6's hold stage database in which the last two
+  flops of chain 0 had been handed to the head of chain 1: ``SCAN TRACE FAIL: the chains on core_clk
+  differ by 4 flops (660 664 661 ...)``, exit 1. On E6's database as built the trace passes, with
+  661 or 662 flops on chains 0 to 14.

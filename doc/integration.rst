@@ -395,12 +395,12 @@ straps, and the SoC can exchange one for the other without changing its floorpla
 has its own netlist, timing models, parasitics and scan chains (the new flop joins an existing
 chain), and the SoC must use the views of the revision that it places.
 
-The merge-rule revision's views were built from its final database (run E6's
-``7_2_eco_hold.odb``, the ECO on R8) with ``make views THREADS=3
-VIEWS_ODB=build/flow_eco/7_2_eco_hold.odb VIEWS_REVISION=prach_engine_eco``, which took 11 minutes,
-and every check passed:
+The merge-rule revision's views were built from its final database (run E8's
+``7_2_eco_hold.odb``, the ECO on R8) with ``make views THREADS=4
+VIEWS_ODB=build/flow_eco/7_2_eco_hold.odb VIEWS_REVISION=prach_engine_eco``, which took 13 minutes
+beside a sign-off run, and every check passed:
 
-.. list-table:: View checks of the merge-rule revision, run E6
+.. list-table:: View checks of the merge-rule revision, run E8
    :header-rows: 1
 
    * - Check
@@ -410,23 +410,25 @@ and every check passed:
        signal port bits
    * - Parasitics
      - pass, 71,611 nets in each file; each file differs only in its date line from the one that
-       the sign-off command extracted in run E6
+       the sign-off command extracted in run E8
    * - Timing models
      - pass, 656 pins and 1,030 timing groups in each, ``core_clk`` insertion 405.8 ps at SS,
-       298.4 ps at TT and 235.1 ps at FF; the clock-tree paths on the clock pins differ from the
-       base revision's (R8) by 0.9 ps at most
+       298.4 ps at TT and 235.1 ps at FF (R8: 406.6, 299.1 and 235.8 ps)
    * - Constraints
      - pass, as for the base revision
 
 The pin table that ``scripts/pin_table.tcl`` writes from the merge-rule revision's database is
-identical to the base revision's, and the orientation check below gave the same results on its
-abstract. Its chains are those of the base revision with 18 more flops: 661 or 662 flops on each
-of chains 0 to 14 and 117 on chain 15 (10,035 scan flops), traced and shifted by
-``scripts/check_scan_shift.sh`` in the ECO checks of run E6.
+identical to the base revision's apart from the run's name, and the orientation check below gave
+the same results on its abstract (only R0 passes). Its chains hold the base revision's flops and 18
+more, but not in the same order. The ECO splices its new flops into the chains that pass near them,
+at most two to a chain, and then balances the chains again by handing flops over at their ends, so
+that chains 0 to 7 and 11 to 14 hold 661 flops, chains 8 to 10 hold 662 and chain 15 holds 117
+(10,035 scan flops). The order of each chain must be taken from the revision's own netlist, as
+``scripts/check_scan_shift.sh`` does in the ECO checks of run E8 (``scan_shift/chains.txt``).
 
-The merge-rule revision is not signed off. Besides the ``power`` and ``ir`` checks of both
-revisions, 13 pins at SS are over the slew limit by up to 10.8 ps in E6, all on one net that the
-ECO loads with ten new gates (see the README). Its timing models carry that net's delays as routed.
+The merge-rule revision is not signed off, for the same reason as the base revision: the ``power``
+and ``ir`` checks of the sign-off command stop on the locked macro power (see the README). Every
+other check passes in E8, slew included.
 
 Two engines
 -----------

@@ -120,19 +120,21 @@ the winner's, or the winner's joined by OR or AND with one input of their own ga
 and the proof covers each. All sixteen entries are then mended at one point.
 
 New cells are centred on the pins they connect to and legalised with every other cell locked. The
-repair frees the new cells, the block gates that drive them and the block gates on the 200 worst loop
-paths after the edit, sizes first and then sizes and buffers on placement parasitics, with the flow's
-loop margin. A last pass puts each resized block gate back to its own master where the paths through
-it keep the margin and 15 ps more. Because ``replace_cell`` drops the estimate of the nets on the
-gate's pins, those nets are estimated again right after each swap, before the check. A whole-block
-estimate at the end checks every gate that went back once more. Hold repair follows in both modes. The scan hold buffers on the
-new ``SI`` pins are made with ``odb::dbInst_create``, because ``insert_buffer`` stopped with signal 11
-there, and after the repair every net is routed globally again, because legalising inside an
-incremental route crashed in the global router.
+new cells on the loop paths under the 110 ps goal then take the SL flavour, since a new cell's
+flavour costs nothing against the limit. The repair frees the new cells, the block gates that drive
+them and the block gates on the 200 worst loop paths after the edit, sizes first and then sizes and
+buffers on placement parasitics, with the flow's loop margin. A last pass puts each resized block
+gate back to its own master where the paths through it keep the margin. Because ``replace_cell``
+drops the estimate of the nets on the gate's pins, those nets are estimated again right after each
+swap, before the check. A whole-block estimate at the end checks every gate that went back once
+more. A block cell that drives new loads or a spliced scan net then goes to SL where a pin of its
+net comes within 40 ps of the libraries' 320 ps slew limit on this estimate. Hold repair follows in
+both modes. The scan hold buffers on the ``SI`` pins of the spliced and handed-over nets are made
+with ``odb::dbInst_create``, because ``insert_buffer`` stopped with signal 11 there, and after the
+repair every net is routed globally again, because legalising inside an incremental route crashed
+in the global router.
 
-The trials of this version ran on a database of the global route stage as a stand-in base (record
-*Run E3: merge-rule ECO within the cell limit*). There the stage ran to ``7_eco_place.odb`` in trial
-H, with 387 cells added, resized or moved (PASS against 400) and the loop at +106.4 ps on the global
-route. It has not run on the base revision's final database, and no detailed route has been run on
-an ECO database. The record of run E2 gives the figures of the earlier version on run R2's final
-database.
+The stage has run on the base revision's final database since run E4. The record of run E8 (*Runs
+E7 and E8: scan splice and slew of the merge-rule ECO*) gives the figures of the current version on
+run R8: 400 cells counted against 400, the loop at +105.4 ps routed, and no pin over the slew
+limit.

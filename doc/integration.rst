@@ -428,7 +428,7 @@ that chains 0 to 7 and 11 to 14 hold 661 flops, chains 8 to 10 hold 662 and chai
 
 The merge-rule revision is not signed off, for the same reason as the base revision: the ``power``
 and ``ir`` checks of the sign-off command stop on the locked macro power (see the README). Every
-other check passes in E8, slew included.
+other check passes in runs E8 and F2, slew included.
 
 Two engines
 -----------

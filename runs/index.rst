@@ -35,6 +35,7 @@ E6   2a3572e (+)  ECO of R8, GDS, sign-off  +7.1      0           +3.4   0      
 F1   61228c8      sign-off of R8 and E6     +7.2      0           +3.4   0         0    60,955 (synth)   9,638
 E7   fbb994a      ECO of R8, stopped        n/a       n/a         n/a    n/a       n/a  400 counted      n/a
 E8   39a8800      ECO of R8, GDS, sign-off  +7.2      0           +3.4   0         0    400 counted      9,671
+F2   1775ca7      sign-off of R8 and E8     +7.2      0           +3.4   0         0    60,955 (synth)   9,638
 ===  ===========  ========================  ========  ==========  =====  ========  ===  ===============  =============
 
 (*) S1 and P0 ran on the RTL of the first integration while it was still being edited, so their
@@ -67,6 +68,8 @@ E7 and E8 built the merge-rule revision again on R8's database in the same folde
 stage of commits fbb994a and 39a8800. E7 was stopped in the ECO stage's detailed route, after its
 placement counted 400 cells before the fix stage. E8's figures are its sign-off run's, which failed
 only on the stale pending slew row that 1775ca7 removes.
+F2 reran both sign-off configurations and the checks at 1775ca7 on R8's and E8's databases and
+rebuilt nothing; its row gives the base revision, and its merge-rule figures equal E8's.
 
 E3's WNS is the loop's slack at the end of trial F, the one E3 trial that ran to its end (see its
 record). (****) R5's row gives the routed, extracted figures before its routed repair.
@@ -98,3 +101,4 @@ Records:
 - *Run E6: merge-rule ECO on run R8's final database*
 - *Run F1: release sign-off of both revisions*
 - *Runs E7 and E8: scan splice and slew of the merge-rule ECO*
+- *Run F2: release sign-off with the merge-rule revision of run E8*

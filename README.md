@@ -7,24 +7,25 @@ successive PRACH occasions. Detections go out on a 128-bit AXI4-Stream and next-
 a 64-bit valid/ready port in the 312.5 MHz beam-control clock domain. The block is built flat in ASAP7
 at 1.0 GHz, with 21 fakeram macros, and is placed twice in the SoC (one engine per antenna panel).
 
-**Status: release 1.0, not signed off.** Release 1.0 is the commit that adds the record of run F1
-(tag `release-1.0`). F1 is a `make signoff THREADS=10` at commit 61228c8, whose inputs the release
-keeps unchanged, in the build folder that runs R8 and E6 had built from empty (record *Run F1: release sign-off of both revisions*). Run R8 (commit e01cb7b) built the base
-revision from synthesis to GDS in a fresh clone with an empty build folder, and its `make signoff`
-was stopped by the end of a session before the merge-rule revision's stages. Run E6 (`make
-eco-signoff` in the same folder, at commits whose stage inputs equal e01cb7b's) then built the
-merge-rule revision on R8's final database. F1 rebuilt nothing, because every content stamp
-matched, and ran both sign-off configurations and the project's checks on both revisions.
+**Status: release 1.1, not signed off.** Release 1.1 is the commit that adds the record of run F2
+(tag `release-1.1`). F2 is a `make signoff THREADS=10` at commit 1775ca7, in the build folder where
+run R8 built the base revision from empty (commit e01cb7b) and run E8 built the merge-rule revision
+on R8's final database (`make eco-signoff`, commit 39a8800). F2 rebuilt nothing, because every
+content stamp matched, and ran both sign-off configurations and the project's checks on both
+revisions (record *Run F2: release sign-off with the merge-rule revision of run E8*). Release 1.0
+(tag `release-1.0`, run F1) had the same base revision and the merge-rule revision of run E6, which
+missed the slew limit.
 
 The base revision ends SIGNOFF OPEN with 26 checks passed and none failed. It meets setup and hold
 at every corner and mode, the slew, clock slew and port-register limits, and passes DRC, LVS,
 routing, equivalence, gate-level simulation, crossings, coverage and mutants. Only `power` and `ir`
 stay open, as `tool:` rows in `signoff/pending`: the command (1.6d) stops on the locked `macro_mw`
 of 0.0. The project's stand-in drop analysis on R8 gives 1.35 to 1.70% against 2%. The merge-rule
-revision adds 400 counted cells (the limit) and keeps the loop at +108.3 ps routed, and fails only
-the slew limit: 13 pins at SS on one base gate that the ECO loads with ten new gates, up to 10.8 ps
-over (listed in `signoff/pending`, record *Run E6: merge-rule ECO on run R8's final database*). The
-views of both revisions were built from R8 and E6 (see *Integration notes*).
+revision ends SIGNOFF OPEN with 27 checks passed (one more, `frozen`, than the base) and only
+`power` and `ir` open. It adds 400
+counted cells (the limit), keeps the loop at +105.4 ps routed and has no pin over the slew limit
+(record *Runs E7 and E8: scan splice and slew of the merge-rule ECO*). The views of both revisions
+were built from R8 and E8 (see *Integration notes*).
 
 ![Floorplan of run R8](doc/images/floorplan.png)
 
@@ -35,9 +36,9 @@ red, scheduler brown, beam commands purple; other cells grey) and the signal pin
 
 ## Targets and results
 
-Figures are run F1's (commit 61228c8, its recorded sign-off run of the base revision and the `make
+Figures are run F2's (commit 1775ca7, its recorded sign-off run of the base revision and the `make
 checks` of the same `make signoff`, on run R8's final database) unless a row says otherwise. R8's own
-sign-off run gave the same figures.
+sign-off run and F1 gave the same figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -61,32 +62,33 @@ sign-off run gave the same figures.
 | Scan chains | all shift | 16 chains pass (10,017 scan flops) | scan shift check |
 | Coverage, mutants | 90%; 26 of 30 | pass | sign-off |
 
-The merge-rule revision's figures are run F1's (its recorded sign-off run on
-`build/flow_eco/7_2_eco_hold.odb` of run E6, and the ECO checks of the same `make signoff`). E6's
-own sign-off run gave the same figures and failed on the slew rows before they were listed as
-pending.
+The merge-rule revision's figures are run F2's (its recorded sign-off run on
+`build/flow_eco/7_2_eco_hold.odb` of run E8, and the ECO checks of the same `make signoff`). E8's
+own sign-off run gave the same figures and failed only on the pending slew row, which had become
+stale.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS | +7.1 ps (SS), +140.6 ps (TT), +196.2 ps (FF); shift mode +235.0 ps (SS) | sign-off |
-| Hold, both modes | none at SS, TT, FF | +26.8 ps (SS), +16.8 ps (TT), +3.4 ps (FF) | sign-off |
-| Hypothesis loop slack, one cycle | +100 ps routed | +108.3 ps (SS, the sign-off run's extraction); +129.8 ps on R8, its base | `scripts/check_routed.tcl` |
-| Cells added or moved | at most 400 | 400 counted with resized cells (320 added, 80 resized, 13 moved; 48 removed) | `scripts/eco_count.tcl` |
+| Core clock, setup | 1.0 GHz at SS | +7.2 ps (SS), +140.4 ps (TT), +195.5 ps (FF); shift mode +239.6 ps (SS) | sign-off |
+| Hold, both modes | none at SS, TT, FF | +26.2 ps (SS), +14.9 ps (TT), +3.4 ps (FF) | sign-off |
+| Hypothesis loop slack, one cycle | +100 ps routed | +105.4 ps (SS, the sign-off run's extraction); +129.8 ps on R8, its base | `scripts/check_routed.tcl` |
+| Cells added or moved | at most 400 | 400 counted with resized cells (320 added, 80 resized, 18 moved; 48 removed) | `scripts/eco_count.tcl` |
 | Macros, grid, clock tree | frozen, exceptions listed | pass (9 of 9) | sign-off, frozen |
-| Data slew | Liberty limits | **missed**: 13 pins at SS in both modes, worst 330.8 ps against 320 ps, on one net (`_026548_`) | sign-off |
-| Clock slew, port registers | 60 ps, 50 ps | 44.4 ps, 41.9 ps | sign-off |
+| Data slew | Liberty limits | pass, worst 297.5 ps at SS and 305.6 ps at FF against 320 ps | sign-off |
+| Clock slew, port registers | 60 ps, 50 ps | 44.1 ps, 41.9 ps | sign-off |
 | Power, static IR drop | 2% per rail | not measured by the command (error) | sign-off |
 | Bench with the merge-rule runs, gate-level simulation, equivalence, LVS, DRC | pass | pass (16 of 16 bench runs) | sign-off |
-| Scan chains | balanced within one flop, all shift | 661 to 662 flops on chains 0 to 14, 16 chains pass | scan shift check |
-| SLVT share | at most 32% | 3.2% (2,266 of 70,389 cells) | routed check |
+| Scan chains | balanced within one flop, all shift | 661 to 662 flops on chains 0 to 14 (checked), 16 chains pass | scan shift check |
+| SLVT share | at most 32% | 3.2% (2,268 of 70,389 cells) | routed check |
 
 ## Closed and open
 
-Closed up to run F1 (records: *Runs R2 and R3: closure of R1's misses*, *Trials C2: port registers
+Closed up to run F2 (records: *Runs R2 and R3: closure of R1's misses*, *Trials C2: port registers
 and the tree's last levels*, *Run R4: full flow from a clean checkout, with the routed repair*, *Run
 R6: routed repair with every signal net routed again*, *Run R8: full run with test_mode buffered and
 the loop registers' hold uncertainty kept*, *Run E6: merge-rule ECO on run R8's final database*,
-*Run F1: release sign-off of both revisions*):
+*Run F1: release sign-off of both revisions*, *Runs E7 and E8: scan splice and slew of the
+merge-rule ECO*, *Run F2: release sign-off with the merge-rule revision of run E8*):
 
 - RTL-4 and RTL-5 (one phase flop per lane, report count selected by `rpt_tready`), port traces equal
   to the frozen RTL's in all ten runs.
@@ -107,9 +109,13 @@ the loop registers' hold uncertainty kept*, *Run E6: merge-rule ECO on run R8's 
 - Power grid of 2 um M8 and M9 straps every 6.48 um and M7 every 5.4 um, bumps fed as 16 um pads.
 - The plan form of the loop (`restructure/`, record of run L1) and the ECO revision with the bit
   clear reproduce the frozen RTL's port traces in every bench run (see the ECO section below).
-- The merge-rule ECO on R8 (run E6): 400 counted cells, the loop at +108.3 ps routed, setup and
-  hold met, frozen macros, grid and tree, and the ECO checks passing.
-- Hand-off views of both revisions from R8 and E6, every view check passing, and the integration
+- The merge-rule ECO on R8 (run E8): 400 counted cells, the loop at +105.4 ps routed, setup, hold
+  and slew met, frozen macros, grid and tree, and the ECO checks passing. New registers join the
+  scan chains that pass near them and the chains are balanced again at their ends, so no block flop
+  drives a long spliced net, and the chain balance is now checked. The base gate that the ECO loads
+  with ten gates goes to SL inside the ECO stage, where the new cells on the loop paths take SL
+  first because they do not count against the limit.
+- Hand-off views of both revisions from R8 and E8, every view check passing, and the integration
   notes from the same runs.
 - The drop analysis's feed points stay on their M9 straps (seven points of the top `VDD` bump row
   lay beyond the strap ends in R8's configuration).
@@ -117,24 +123,23 @@ the loop registers' hold uncertainty kept*, *Run E6: merge-rule ECO on run R8's 
 Open:
 
 - Power and ir (`tool:` rows): the command refuses the locked `macro_mw` of 0.0 (signoff 1.6d, tried
-  again on R6, R8, E6 and F1, and with `--only power` on R8). It writes its instance table first:
+  again on R6, R8, E6, F1, E8 and F2, and twice with `--only power` on R8). It writes its instance table first:
   each 256x64 draws 2.83 mW from its view (3.03 mW with the locked 0.2 mW), each 64x64 3.66 mW and
   the 64x28 2.82 mW, so every macro meets the estimate that the drop analysis needs. The
   project's stand-in is the only drop figure (1.35 to 1.70%).
-- The merge-rule revision misses the slew limit on 13 pins at SS (up to 10.8 ps over). The ECO hangs
-  ten new gates on the base revision's `NOR2x1` `_072264_`, and its flavour swap would be the
-  401st counted cell. Scan splices and the loop's swaps took the rest of the limit (record of run
-  E6). A fix needs a change to the ECO stage and a new ECO run of about two and a half hours.
-  The limit in the statement of work is on cells added or moved, and `scripts/eco_count.tcl` counts
-  resized cells (flavour swaps included) as well. That stricter count was kept.
+- The merge-rule revision's count has no margin (400 of 400 in E6 and E8). In E8 the route took
+  28 ps more from the loop than the ECO stage's estimate, and the fix stage spent the last three
+  cells on loop swaps. The limit in the statement of work is on cells added or moved, and
+  `scripts/eco_count.tcl` counts resized cells (flavour swaps included) as well. That stricter count
+  was kept.
 - The release run is not one uninterrupted `make signoff`: a full run of both revisions takes about
-  seven and a half hours here (R8's base part five hours 20 minutes, E6's ECO part two hours ten
-  minutes), so it was split by a session stop and completed by F1 in the same build folder.
+  seven and a half hours here (R8's base part five hours 20 minutes, E8's ECO part about two hours),
+  so it was split by session stops and completed by F2 in the same build folder.
 - Setup margin: the full reroute after the routed repair took 28 ps of the 35 ps kept in hand in R8
   (+35.0 ps before it, +7.2 ps at sign-off), and 30 to 50 ps in R6's two passes, so the margin is
   thin.
 - Port registers: the sign-off limit of 50 ps passes, but the specification's own 30 ps is missed
-  (42.6 ps in R8 and F1, 41.9 ps in the merge-rule revision).
+  (42.6 ps in R8, F1 and F2, 41.9 ps in the merge-rule revision).
 - Four surviving mutants of the base design, each traced to RTL lines that leave it uncatchable at the
   ports (record *Surviving mutants of the base design*).
 
@@ -170,12 +175,12 @@ is read from `$FLOW_HOME/platforms/asap7`. Nothing else is installed.
 sign-off verdict in run R8 at ten threads: synthesis to detailed placement 28 minutes, the clock
 tree 12, global routing with its repair 42, detailed routing 95 (26.5 GB), the routed repair 107
 (30.2 GB), the final stage 3 and the sign-off run 33 (up to 21.5 GB in use on the machine), then
-`make checks` about 10. The merge-rule revision took two hours ten minutes at ten threads in run
-E6: ECO synthesis 2 minutes, the ECO stage 67 with its detailed route (43 minutes, 31.7 GB), the
-flavour swaps 12, the hold stage 10 (no buffer was needed, so it kept the routing), the sign-off
-run 29 and the ECO checks 9. Two detailed routes, or a detailed route beside a sign-off run, do not
+`make checks` about 10. The merge-rule revision took about two hours at ten threads in run E8:
+ECO synthesis 2 minutes (in E6, whose netlist E8 reused), the ECO stage 60 with its detailed route
+(38 minutes, 31.0 GB), the flavour swaps 14, the hold stage 7 (no buffer was needed, so it kept the
+routing), the sign-off run 31 and the ECO checks 11. Two detailed routes, or a detailed route beside a sign-off run, do not
 fit in 47 GB. With every stamp matching, `make signoff` reruns only the two sign-off runs and the
-checks (80 minutes in run F1).
+checks (80 minutes in run F1, 74 in run F2).
 
 `.ci/run` calls `make ci`. Each stage is redone when the content of its inputs changes, not their
 dates, and every stage runs with a fixed thread count (`THREADS`, 4 by default, 10 for the flow part of CI).

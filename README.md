@@ -22,10 +22,9 @@ routing, equivalence, gate-level simulation, crossings, coverage and mutants. On
 stay open, as `tool:` rows in `signoff/pending`: the command (1.6d) stops on the locked `macro_mw`
 of 0.0. The project's stand-in drop analysis on R8 gives 1.35 to 1.70% against 2%. The merge-rule
 revision ends SIGNOFF OPEN with 27 checks passed (one more, `frozen`, than the base) and only
-`power` and `ir` open. It adds 400
-counted cells (the limit), keeps the loop at +105.4 ps routed and has no pin over the slew limit
-(record *Runs E7 and E8: scan splice and slew of the merge-rule ECO*). The views of both revisions
-were built from R8 and E8 (see *Integration notes*).
+`power` and `ir` open. It adds 400 counted cells (the limit), keeps the loop at +105.4 ps routed and
+has no pin over the slew limit (record *Runs E7 and E8: scan splice and slew of the merge-rule
+ECO*). The views of both revisions were built from R8 and E8 (see *Integration notes*).
 
 ![Floorplan of run R8](doc/images/floorplan.png)
 

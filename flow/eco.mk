@@ -77,9 +77,10 @@ eco-place: $(ECO_NETLIST) $(ECO_BASE_ODB)
 	$(ECO_RUN) ECO_PLACE_ONLY=1 openroad -no_init -exit -threads $(THREADS) flow/scripts/7_eco.tcl 2>&1 | tee $(ECO_FLOW_DIR)/logs/7_eco_place.log
 	test -f $(ECO_FLOW_DIR)/7_eco_place.odb
 
-# Checks of the ECO database: the cell count against the base, the loop's
-# slack on both on global-route estimates, the routed targets on the ECO
-# sign-off run's extraction, and the scan shift simulation
+# Checks of the ECO database: the cell count and the supply grid's shapes
+# against the base, the loop's slack on both on global-route estimates, the
+# routed targets on the ECO sign-off run's extraction, and the scan shift
+# simulation
 ECO_CHECKS_DIR := $(BUILD)/checks_eco
 
 eco-checks: $(ECO_FINAL)
@@ -87,6 +88,8 @@ eco-checks: $(ECO_FINAL)
 	status=0; \
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_FINAL) ECO_LIMIT=$(ECO_LIMIT) \
 	  openroad -no_init -exit scripts/eco_count.tcl > $(ECO_CHECKS_DIR)/eco_count.log 2>&1 || status=1; \
+	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_FINAL) \
+	  openroad -no_init -exit scripts/check_grid_unchanged.tcl > $(ECO_CHECKS_DIR)/grid.log 2>&1 || status=1; \
 	FINAL_ODB=$(ECO_FINAL) SPEF_SLOW=$(BUILD)/signoff_eco/parasitics/SS.spef SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) \
 	  openroad -no_init -exit -threads $(THREADS) scripts/check_routed.tcl > $(ECO_CHECKS_DIR)/routed.log 2>&1 || status=1; \
 	for stage in base eco; do \
@@ -95,7 +98,7 @@ eco-checks: $(ECO_FINAL)
 	    openroad -no_init -exit -threads $(THREADS) flow/scripts/eco_loop.tcl > $(ECO_CHECKS_DIR)/loop_$$stage.log 2>&1 || status=1; \
 	done; \
 	scripts/check_scan_shift.sh $(ECO_FINAL) $(BUILD)/scan_shift_eco > $(ECO_CHECKS_DIR)/scan_shift.log 2>&1 || status=1; \
-	for log in eco_count routed loop_base loop_eco scan_shift; do echo "== $$log"; tail -n 12 $(ECO_CHECKS_DIR)/$$log.log; done; \
+	for log in eco_count grid routed loop_base loop_eco scan_shift; do echo "== $$log"; tail -n 12 $(ECO_CHECKS_DIR)/$$log.log; done; \
 	exit $$status
 
 # Sign-off runs from the project's root, where the base revision's RTL and

@@ -42,3 +42,18 @@ committed, and failed as it should.
   flops of chain 0 had been handed to the head of chain 1: ``SCAN TRACE FAIL: the chains on core_clk
   differ by 4 flops (660 664 661 ...)``, exit 1. On E6's database as built the trace passes, with
   661 or 662 flops on chains 0 to 14.
+- ``scripts/check_grid_unchanged.tcl`` with run R8's final database as the base and a copy of run
+  E8's hold stage database in which one ``VDD`` M5 strap had been moved 0.216 um east. The table
+  showed one shape missing and one added on ``VDD`` M5 and no other difference, and the script
+  named the strap at both places::
+
+     missing VDD M5  STRIPE     wire (164.592 2.407) (164.712 230.001)
+     added   VDD M5  STRIPE     wire (164.808 2.407) (164.928 230.001)
+     GRID FAIL: 1 missing and 1 added against 82350 shapes in the base
+
+  A copy with one ``VSS`` V4 via (``VIA45_1_2_58_58``) moved 54 nm north failed in the same way on
+  ``VSS`` V4. A copy with every ``VSS`` special wire removed gave ``GRID FAIL: VSS has no special
+  wires``, and an ``ECO_ODB`` that names no file gave ``GRID FAIL: cannot read``. Each run ended
+  with exit 1. On E8's database as built all 82,350 special shapes of ``VDD`` and ``VSS`` match
+  R8's on the 16 layers that carry them (M1 to M9 but M4) with ``GRID PASS``, in 12 seconds and
+  1.0 GB.

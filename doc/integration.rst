@@ -245,86 +245,46 @@ The current of each rail is the power over the supply voltage. The current per f
 as the mean over that rail's points, because the per-segment current files of the analysis do not
 show the injection at each point unambiguously.
 
-Run R8 has no drop or power figure from the sign-off command. Its ``power`` and ``ir`` checks stop
-with an error before they give a figure, because the locked limits give ``fakeregfile_64x64`` and
-``fakeram7_64x28`` a macro power of 0.0 mW (the specification's estimates lie below the power of
-their own timing views), and the command (version 1.6d) refuses a macro power of zero. R8's
-sign-off run stopped there, and so did a second try of the ``power`` check alone on R8's final
-database (``signoff run --only power``). Both checks stay pending as faults of the command, so the
-command's last figures are still those of run R1:
+The figures below are those of runs D1 (base revision, run R8's final database) and D2 (merge-rule
+revision, run E8's database), the sign-off command's ``power`` and ``ir`` checks on the corrected
+limits. The block draws 84.95 mW at TT on the workload's activity: 20.3 mW in the standard cells,
+54.5 mW in the eighteen 256x64 macros (their views and the 0.2 mW that the limits add to each), 7.3 mW
+in the two beam lists and 2.8 mW in the codebook. The merge-rule revision draws 0.01 mW more and has
+the same drop.
 
-.. list-table:: Supply figures of run R1
+.. list-table:: Supply figures of runs D1 and D2
    :header-rows: 1
 
    * - Rail
      - Worst drop
      - Average drop
      - Rail current
-     - Feed points
-     - Mean current a point
+     - Bumps
+     - Mean current a bump
      - Largest segment current
    * - ``VDD``
-     - 48.7 mV (6.96%)
-     - 32.0 mV
-     - 196 mA (137.4 mW at 0.70 V)
-     - 15
-     - 13.1 mA
-     - 22.0 mA
-   * - ``VSS``
-     - 48.4 mV (6.92%)
-     - 24.8 mV
-     - 196 mA
-     - 12
-     - 16.4 mA
-     - 18.4 mA
-
-R1 misses the 2% limit, and its power counts each SRAM macro's stated power on top of the power of
-its own Liberty view (119 mW of macro power where the specification's estimates total 58 mW), so
-both its drop and its currents are too high. R1's M8 and M9 straps were also 1.6 um wide every
-21.6 um. From run R2 on they are 1.92 um wide every 6.48 um, and R8's are the same.
-
-The project's stand-in for the analysis is ``scripts/ir_explore``, which runs OpenROAD's static
-analysis of one rail on a final database, fed at given points, with the power of each instance
-read from a file. On run R8's final database it was fed at the configuration's points, each
-modelled as a square of the strap width (1.92 um) on its M9 strap. The instance power is the table
-that the ``power`` check of R8's sign-off run writes into its folder before it stops
-(``power/instances.tsv``, at TT on the workload's activity), with 0.2 mW added to each 256x64 as the
-locked limits ask. That is 84.9 mW in all: 20.3 mW in the standard cells, 54.5 mW in the eighteen
-256x64 macros, 7.3 mW in the two beam lists and 2.8 mW in the codebook.
-
-.. list-table:: Supply figures of run R8 from the stand-in
-   :header-rows: 1
-
-   * - Rail
-     - Worst drop
-     - Average drop
-     - Rail current
-     - Feed points
-     - Mean current a point
-   * - ``VDD``
-     - 9.4 mV (1.35%)
-     - 1.3 mV
-     - 121 mA (84.9 mW at 0.70 V)
+     - 9.49 mV (1.36%)
+     - 1.28 mV
+     - 121 mA (84.95 mW at 0.70 V)
      - 15
      - 8.1 mA
+     - 1.55 mA
    * - ``VSS``
-     - 9.8 mV (1.41%)
-     - 1.6 mV
+     - 9.83 mV (1.40%)
+     - 1.58 mV
      - 121 mA
      - 12
      - 10.1 mA
+     - 1.42 mA
 
-The worst drop of both rails is at the codebook macro. The figures depend on how a bump's pad is
-modelled. With each feed point as a 0.2 um square, the worst drop is 1.59% on ``VDD`` (at the
-codebook) and 1.70% on ``VSS`` (in the south-west corner, furthest from a ``VSS`` bump). That run
-showed that R8's configuration put the top point on each of the seven ``VDD`` straps under the top
-bump row at y = 232.04 um, beyond the end of the M9 straps (231.13 um), which stops the analysis
-with an unconnected shape. Those seven points were moved onto the strap ends for the stand-in, and
-``scripts/bump_sources.tcl`` now keeps every point on its strap (230.17 um for these seven). In the stand-in both models keep the block within the 2% limit, and the SoC should
-take the larger figures as the block's share. On run R2's final database the same stand-in, with
-R1's instance power, gave 1.38% on ``VDD`` and 1.67% on ``VSS``. The macro power rests on
-typical-only SRAM views and the specification's estimates, so every figure in this section is an
-estimate.
+The worst drop of both rails is at the codebook macro's supply pin, where its 2.8 mW enters the
+grid. The worst standard-cell pin drops 0.90% on ``VDD`` and 1.01% on ``VSS``, both in the first bank
+channel, and ``VSS`` drops most over the west third of the block, west of the first column of ``VSS``
+bumps. The SoC should take the worst figures as the block's share. Before D1 the only figures on
+R8 came from the project's stand-in (``scripts/ir_explore``), which gave 1.35% and 1.41% with each
+feed point as a square of the strap width, the same as the command within 0.01 point, and 1.59% and
+1.70% with 0.2 um squares. The macro power rests on typical-only SRAM views and the limits' 0.2 mW
+for each 256x64, so every figure in this section is an estimate.
 
 Scan and test
 -------------

@@ -38,7 +38,8 @@ It failed on:
   ``det_own[13]_reg/SI``),
 - slew, 58 pins at SS against 12 on the base, most on the new registers' scan and fan-out nets
   (``det_own[8]_reg/SI`` 0.361 ns from an ``SDFHx1`` that drives 81 um of wire),
-- power and ir, the same ``tool:`` refusal as on the base revision.
+- power and ir, the same refusal of the limits' ``macro_mw`` of 0.0 as on the base revision (listed
+  then as a ``tool:`` row; the cause was the limits, see the record *Runs D1 and D2: power and static drop on the corrected limits*).
 
 On that run's extraction ``scripts/check_routed.tcl`` read the loop at +92.4 ps, against +124.8 ps on
 the stage's last estimate. The worst path ran from ``took[4]`` through a block ``INVx1``
@@ -88,7 +89,8 @@ written by ``scripts/report_excerpts.py`` from that run. Verdict SIGNOFF OPEN, 2
 - electrical: slew, 5 pins at SS and 10 at FF, worst 0.3277 ns at SS (the ``test_mode`` port net)
   and 0.3312 ns at FF (``scan_en`` into ``g_shadow[6].u_pair_gate.icg_clone_10/SE``), all of them
   the base revision's own,
-- power and ir: the same ``tool:`` refusal of a macro power of zero.
+- power and ir: the same refusal of the limits' macro power of zero (a ``tool:`` row then, caused by
+  the limits).
 
 The ECO checks passed: ``scripts/eco_count.tcl`` counted 398 cells added, resized or moved (limit
 400) and 48 removed; ``scripts/check_routed.tcl`` on the run's extraction read the loop at +105.7 ps

@@ -102,7 +102,8 @@ TT; bench 16 of 16, gate-level simulation 24 of 24, RTL 6 of 6, mutants, equival
 
 - electrical: slew, 5 pins at SS and 10 at FF, worst 0.3277 ns at SS and 0.3312 ns at FF against
   0.32 ns, the base revision's own (``test_mode`` port net and ``scan_en`` leaves),
-- power and ir: the ``tool:`` refusal of a macro power of zero (1.6d).
+- power and ir: the refusal of the limits' macro power of zero (1.6d; a ``tool:`` row then, caused by
+  the limits, see the record *Runs D1 and D2: power and static drop on the corrected limits*).
 
 The ECO checks of the same make target passed: ``scripts/eco_count.tcl`` counted 399 cells added,
 resized or moved (limit 400) and 48 removed; ``scripts/check_routed.tcl`` on the run's extraction

@@ -49,7 +49,8 @@ Sign-off and checks
 
 The sign-off run ended SIGNOFF FAIL with 26 checks passed and one failed, ``electrical``, on 13
 pins over the slew limit at SS in both modes (worst ``place11330/A`` at 0.3308 ns against
-0.32 ns). ``power`` and ``ir`` stayed open on the ``tool:`` refusal of a zero macro power. Setup met
+0.32 ns). ``power`` and ``ir`` stayed open on the refusal of the limits' zero macro power (a ``tool:`` row
+then; the cause was the limits). Setup met
 by +7.1 ps at SS, +140.6 ps at TT and +196.2 ps at FF, hold by +26.8, +16.8 and +3.4 ps, and shift
 setup by +235.0 ps at SS. Clock slew was 44.4 ps and the port registers 41.9 ps from the mean
 arrival. Bench (16 of 16 runs), gate-level simulation, equivalence, frozen (9 of 9), LVS and DRC

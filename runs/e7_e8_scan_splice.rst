@@ -99,8 +99,9 @@ slew itself, which the command reports as stale::
    fail pending/slew/*: nothing fails under the pending row prach_engine_eco:electrical:slew/*: remove the row
 
 Every slew and capacitance item passed, with the worst data slew 297.5 ps at SS and 305.6 ps at FF
-against 320 ps. Commit 1775ca7 removes the row. ``power`` and ``ir`` stayed open on the ``tool:``
-refusal. The ECO checks of the same target passed:
+against 320 ps. Commit 1775ca7 removes the row. ``power`` and ``ir`` stayed open on the refusal of
+the limits' zero macro power (a ``tool:`` row then; the cause was the limits, see the
+record *Runs D1 and D2: power and static drop on the corrected limits*). The ECO checks of the same target passed:
 
 - ``scripts/eco_count.tcl``: 320 added, 80 resized, 18 moved, 400 distinct cells against the limit
   of 400, and 48 removed

@@ -51,5 +51,5 @@ Not done
 - F1 is not one uninterrupted ``make signoff`` from an empty folder. Both revisions from synthesis
   take about seven and a half hours at ten threads on this machine (R8 and E6), and a working
   session ends at eight, so the build was split by a session stop and completed here.
-- ``power`` and ``ir`` stop with the same error as before (the command's refusal of a zero macro
-  power), and the merge-rule revision's slew miss stays (record of run E6).
+- ``power`` and ``ir`` stop with the same error as before (the command's refusal of the zero macro
+  power that the limits of that time gave, listed as a ``tool:`` row although the limits caused it), and the merge-rule revision's slew miss stays (record of run E6).

@@ -50,5 +50,6 @@ Not done
 - F2 is not one uninterrupted ``make signoff`` from an empty folder. Both revisions from synthesis
   take about seven and a half hours at ten threads on this machine (R8, and E6 or E8), and a working
   session ends at eight, so the build was split by session stops and completed here.
-- ``power`` and ``ir`` stop with the same error as before (the command's refusal of a zero macro
-  power).
+- ``power`` and ``ir`` stop with the same error as before (the command's refusal of the zero macro
+  power that the limits of that time gave). The ``tool:`` reason of those rows was wrong, since the
+  limits caused it. Both checks pass on the same databases with the corrected limits (record *Runs D1 and D2: power and static drop on the corrected limits*).

@@ -36,6 +36,8 @@ F1   61228c8      sign-off of R8 and E6     +7.2      0           +3.4   0      
 E7   fbb994a      ECO of R8, stopped        n/a       n/a         n/a    n/a       n/a  400 counted      n/a
 E8   39a8800      ECO of R8, GDS, sign-off  +7.2      0           +3.4   0         0    400 counted      9,671
 F2   1775ca7      sign-off of R8 and E8     +7.2      0           +3.4   0         0    60,955 (synth)   9,638
+D1   1775ca7+     power and ir of R8        n/a       n/a         n/a    n/a       n/a  n/a              n/a
+D2   1775ca7+     power and ir of E8        n/a       n/a         n/a    n/a       n/a  n/a              n/a
 ===  ===========  ========================  ========  ==========  =====  ========  ===  ===============  =============
 
 (*) S1 and P0 ran on the RTL of the first integration while it was still being edited, so their
@@ -70,6 +72,8 @@ placement counted 400 cells before the fix stage. E8's figures are its sign-off 
 only on the stale pending slew row that 1775ca7 removes.
 F2 reran both sign-off configurations and the checks at 1775ca7 on R8's and E8's databases and
 rebuilt nothing; its row gives the base revision, and its merge-rule figures equal E8's.
+D1 and D2 ran ``signoff run --only power,ir`` at commit 1775ca7 with the limits corrected after
+release 1.1 (no ``macro_mw`` entry for the beam lists and the codebook) on R8's and E8's databases.
 
 E3's WNS is the loop's slack at the end of trial F, the one E3 trial that ran to its end (see its
 record). (****) R5's row gives the routed, extracted figures before its routed repair.
@@ -102,3 +106,4 @@ Records:
 - *Run F1: release sign-off of both revisions*
 - *Runs E7 and E8: scan splice and slew of the merge-rule ECO*
 - *Run F2: release sign-off with the merge-rule revision of run E8*
+- *Runs D1 and D2: power and static drop on the corrected limits*

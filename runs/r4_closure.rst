@@ -70,7 +70,8 @@ Open after R4
   releases ``scan_en`` for its repair, but the global route stage's repair still holds it, so the
   nets that grew there are not buffered. The fix is the same release in ``5_1_grt.tcl``; it was not
   made, because it reruns every stage from global routing.
-- **Power and ir**, ``tool:`` rows: version 1.6d still refuses a ``macro_mw`` of 0.0.
+- **Power and ir**, ``tool:`` rows: version 1.6d still refuses a ``macro_mw`` of 0.0. The cause was
+  the locked limits, which gave that figure, not the command (record *Runs D1 and D2: power and static drop on the corrected limits*).
 
 The project's checks passed on R4 (``make checks``): floorplan, routed loop +131.4 ps at SS (limit
 +100 ps), SLVT 2.5% of 69,908 cells, four-state reset, and the scan shift of all 16 chains.

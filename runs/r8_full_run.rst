@@ -106,7 +106,7 @@ Not done
 - The merge-rule revision on R8. The same ``make signoff`` was stopped after the base revision's
   sign-off run and ``make checks``, at the end of the session, before its ECO stages began; no
   figure of the ECO revision comes from this run.
-- Power and static drop, which the command does not measure (``tool:`` rows in
-  ``signoff/pending``).
+- Power and static drop, which stopped on the limits' ``macro_mw`` of 0.0 (``tool:`` rows in
+  ``signoff/pending`` then; the limits caused it, and the record *Runs D1 and D2: power and static drop on the corrected limits* gives the figures on R8).
 - The specification's 30 ps for the port registers (42.6 ps; the sign-off limit of 50 ps passes).
 - The views of R8 (``make views``); the integration notes still describe R6's.

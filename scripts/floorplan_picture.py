@@ -1,11 +1,13 @@
 # Floorplan picture of a database: macros, cells shaded by unit, pins.
 # Run as: openroad -no_init -python -exit scripts/floorplan_picture.py DB PNG
-import struct
+import os
 import sys
-import zlib
 
 import numpy
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from png_image import write_png  # noqa: E402
 
 SCALE = 3  # pixels per micron
 
@@ -29,29 +31,6 @@ OTHER = (185, 185, 185)
 MACRO = (70, 70, 70)
 MACRO_EDGE = (0, 0, 0)
 PIN = (220, 0, 0)
-
-
-def write_png(path, image):
-    colours = sorted({tuple(int(v) for v in c) for c in numpy.unique(image.reshape(-1, 3), axis=0)})
-    index = {c: i for i, c in enumerate(colours)}
-    height, width, _ = image.shape
-    lookup = numpy.zeros(256 ** 3, dtype=numpy.uint8)
-    for colour, i in index.items():
-        lookup[(colour[0] << 16) | (colour[1] << 8) | colour[2]] = i
-    packed = (image[:, :, 0].astype(numpy.uint32) << 16) | (image[:, :, 1].astype(numpy.uint32) << 8) | image[:, :, 2]
-    pixels = lookup[packed]
-    raw = b"".join(b"\x00" + pixels[row].tobytes() for row in range(height))
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    with open(path, "wb") as stream:
-        stream.write(b"\x89PNG\r\n\x1a\n")
-        stream.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 3, 0, 0, 0)))
-        stream.write(chunk(b"PLTE", b"".join(bytes(c) for c in colours)))
-        stream.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        stream.write(chunk(b"IEND", b""))
 
 
 def main(db_path, png_path):

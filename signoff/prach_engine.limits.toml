@@ -17,11 +17,10 @@ top_layer = "M7"
 # and 0.129 mW of leakage. With its clock running at 1.0 GHz, a 256x64 draws
 # 2.82 mW from its view, so 0.2 mW is added to reach 3 mW. The 64x64, with
 # its read clock at 312.5 MHz and its write clock at 1.0 GHz, and the 64x28,
-# at 1.0 GHz, draw more from their views than the estimate, so nothing is added.
+# at 1.0 GHz, draw more from their views than the estimate, so they have no
+# entry: the command takes only figures above zero here.
 [power]
 macro_mw.fakeram_256x64 = 0.2
-macro_mw.fakeregfile_64x64 = 0.0
-macro_mw.fakeram7_64x28 = 0.0
 
 [timing]
 max_delay_ns = 1.0

@@ -14,15 +14,18 @@ on R8's final database (`make eco-signoff`, commit 39a8800). F2 rebuilt nothing,
 content stamp matched, and ran both sign-off configurations and the project's checks on both
 revisions (record *Run F2: release sign-off with the merge-rule revision of run E8*). Release 1.0
 (tag `release-1.0`, run F1) had the same base revision and the merge-rule revision of run E6, which
-missed the slew limit.
+missed the slew limit. Runs D1 and D2 then measured power and static drop on the same two databases
+with the corrected limits (record *Runs D1 and D2: power and static drop on the corrected limits*).
 
 The base revision ends SIGNOFF OPEN with 26 checks passed and none failed. It meets setup and hold
 at every corner and mode, the slew, clock slew and port-register limits, and passes DRC, LVS,
-routing, equivalence, gate-level simulation, crossings, coverage and mutants. Only `power` and `ir`
-stay open, as `tool:` rows in `signoff/pending`: the command (1.6d) stops on the locked `macro_mw`
-of 0.0. The project's stand-in drop analysis on R8 gives 1.35 to 1.70% against 2%. The merge-rule
-revision ends SIGNOFF OPEN with 27 checks passed (one more, `frozen`, than the base) and only
-`power` and `ir` open. It adds 400 counted cells (the limit), keeps the loop at +105.4 ps routed and
+routing, equivalence, gate-level simulation, crossings, coverage and mutants. F2 left `power` and
+`ir` open, because the limits of that time gave `macro_mw` 0.0 for two macros and the command takes
+only figures above zero there. On the corrected limits both checks pass on R8's database in run D1
+(84.95 mW, worst drop 1.36% on `VDD` and 1.40% on `VSS` against 2%), so every check of the
+configuration has passed on R8, but in two runs: no single sign-off run has yet given SIGNOFF
+PASS. The merge-rule revision ends SIGNOFF OPEN in F2 with 27 checks passed (one more, `frozen`, than
+the base) and only `power` and `ir` open, and both pass on E8's database in run D2. It adds 400 counted cells (the limit), keeps the loop at +105.4 ps routed and
 has no pin over the slew limit (record *Runs E7 and E8: scan splice and slew of the merge-rule
 ECO*). The views of both revisions were built from R8 and E8 (see *Integration notes*).
 
@@ -48,7 +51,8 @@ sign-off run and F1 gave the same figures.
 | Clock slew at TT | 60 ps | 39.8 ps | sign-off |
 | Port registers from the mean arrival | 50 ps | 42.6 ps | sign-off |
 | Data slew | Liberty limits | pass (13 of 13 items) | sign-off |
-| Static IR drop | 2% per rail | not measured by the command (error); own stand-in 1.35% (VDD), 1.41% (VSS) with the bumps' feed points as strap-wide squares, 1.59% and 1.70% as 0.2 um squares | R8's database and instance power, `scripts/ir_explore` |
+| Power at TT, workload run | no limit | 84.95 mW (macros 64.63 mW, standard cells 20.31 mW) | run D1, sign-off `power` |
+| Static IR drop | 2% per rail | 1.356% (9.49 mV) on VDD, 1.404% (9.83 mV) on VSS, both at the codebook macro's pin | run D1, sign-off `ir` |
 | DRC, LVS | no error beyond a stock block's | pass (0 markers outside the stock rules) | sign-off |
 | Equivalence, crossings, structure, gate-level simulation | pass | pass | sign-off |
 | Throughput | profile cycles x lanes at most 256 | 64 cycles x 4 lanes = 256 | bench workload run |
@@ -73,9 +77,10 @@ stale.
 | Hypothesis loop slack, one cycle | +100 ps routed | +105.4 ps (SS, the sign-off run's extraction); +129.8 ps on R8, its base | `scripts/check_routed.tcl` |
 | Cells added or moved | at most 400 | 400 counted with resized cells (320 added, 80 resized, 18 moved; 48 removed) | `scripts/eco_count.tcl` |
 | Macros, grid, clock tree | frozen, exceptions listed | pass (9 of 9) | sign-off, frozen |
+| Grid on every layer, VDD and VSS | frozen | 82,350 special shapes as in R8 (E8's database, checked after F2) | `scripts/check_grid_unchanged.tcl` |
 | Data slew | Liberty limits | pass, worst 297.5 ps at SS and 305.6 ps at FF against 320 ps | sign-off |
 | Clock slew, port registers | 60 ps, 50 ps | 44.1 ps, 41.9 ps | sign-off |
-| Power, static IR drop | 2% per rail | not measured by the command (error) | sign-off |
+| Power, static IR drop | 2% per rail | 84.96 mW; 1.356% on VDD, 1.404% on VSS | run D2, sign-off `power` and `ir` |
 | Bench with the merge-rule runs, gate-level simulation, equivalence, LVS, DRC | pass | pass (16 of 16 bench runs) | sign-off |
 | Scan chains | balanced within one flop, all shift | 661 to 662 flops on chains 0 to 14 (checked), 16 chains pass | scan shift check |
 | SLVT share | at most 32% | 3.2% (2,268 of 70,389 cells) | routed check |
@@ -118,14 +123,15 @@ merge-rule ECO*, *Run F2: release sign-off with the merge-rule revision of run E
   notes from the same runs.
 - The drop analysis's feed points stay on their M9 straps (seven points of the top `VDD` bump row
   lay beyond the strap ends in R8's configuration).
+- Power and static drop on the corrected limits, both revisions within 2% (runs D1 and D2). The
+  `power` and `ir` rows were taken out of `signoff/pending`.
 
 Open:
 
-- Power and ir (`tool:` rows): the command refuses the locked `macro_mw` of 0.0 (signoff 1.6d, tried
-  again on R6, R8, E6, F1, E8 and F2, and twice with `--only power` on R8). It writes its instance table first:
-  each 256x64 draws 2.83 mW from its view (3.03 mW with the locked 0.2 mW), each 64x64 3.66 mW and
-  the 64x28 2.82 mW, so every macro meets the estimate that the drop analysis needs. The
-  project's stand-in is the only drop figure (1.35 to 1.70%).
+- SIGNOFF PASS from one run: no sign-off run of either revision has yet passed every check at once.
+  Up to F2 the limits gave `macro_mw` 0.0 for `fakeregfile_64x64` and `fakeram7_64x28`, which the
+  command refuses (it takes only figures above zero), so `power` and `ir` stopped in every run from
+  R4 to F2. Those rows of `signoff/pending` called that a fault of the command, which it was not.
 - The merge-rule revision's count has no margin (400 of 400 in E6 and E8). In E8 the route took
   28 ps more from the loop than the ECO stage's estimate, and the fix stage spent the last three
   cells on loop swaps. The limit in the statement of work is on cells added or moved, and
@@ -138,7 +144,8 @@ Open:
   (+35.0 ps before it, +7.2 ps at sign-off), and 30 to 50 ps in R6's two passes, so the margin is
   thin.
 - Port registers: the sign-off limit of 50 ps passes, but the specification's own 30 ps is missed
-  (42.6 ps in R8, F1 and F2, 41.9 ps in the merge-rule revision).
+  (42.6 ps in R8, F1 and F2, 41.9 ps in the merge-rule revision). It stands in `signoff/pending` as
+  the project row `port_register_skew`.
 - Four surviving mutants of the base design, each traced to RTL lines that leave it uncatchable at the
   ports (record *Surviving mutants of the base design*).
 

@@ -120,7 +120,8 @@ checks: $(FLOW_DIR)/6_final.odb
 	  scripts/check_routed.tcl > $(CHECKS_DIR)/routed.log 2>&1 || status=1; \
 	scripts/check_reset_x.sh rtl $(BUILD)/reset_x > $(CHECKS_DIR)/reset_x.log 2>&1 || status=1; \
 	scripts/check_scan_shift.sh $(FLOW_DIR)/6_final.odb $(SCAN_SHIFT_DIR) > $(CHECKS_DIR)/scan_shift.log 2>&1 || status=1; \
-	for log in floorplan routed reset_x scan_shift; do echo "== $$log"; tail -n 25 $(CHECKS_DIR)/$$log.log; done; \
+	scripts/check_rtl_binds.sh . $(BUILD)/rtl_binds > $(CHECKS_DIR)/rtl_binds.log 2>&1 || status=1; \
+	for log in floorplan routed reset_x scan_shift rtl_binds; do echo "== $$log"; tail -n 25 $(CHECKS_DIR)/$$log.log; done; \
 	exit $$status
 
 # Continuous integration
@@ -135,10 +136,12 @@ CI_CHECK_THREADS ?= 4
 ci:
 	$(MAKE) -j2 -k --output-sync=target ci-checks ci-flow
 
-# The bench, coverage and mutants, and the four-state reset simulation
+# The bench, coverage and mutants, the four-state reset simulation and the
+# bench with the RTL checks bound in
 ci-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(CI_CHECK_THREADS)
 	scripts/check_reset_x.sh rtl $(BUILD)/reset_x
+	scripts/check_rtl_binds.sh . $(BUILD)/rtl_binds
 
 # The flow through global placement, the early sign-off run on that database
 # and the floorplan and scan targets

@@ -259,6 +259,12 @@ only issued while fewer than 11 places are reserved. The round trip from grant t
 place is about ten cycles, so 11 places keep one read a cycle going when every window detects. When the
 table stops taking events, the search stops issuing reads and no event in flight is lost.
 
+The last read of a pass closes a window at every window size, and an end-only job reserves a place when
+it issues. A read still in the compare stages therefore belongs either to the pass being issued or to
+one whose last read holds a place, and every event in the event register or the queue holds a place
+too. The search is idle when no pass is active, no job or threshold is queued, no place is reserved,
+and two cycles have passed since the last event went to the table.
+
 Hypothesis table and loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -396,8 +402,14 @@ each through a three-flop ``sync_bit``. Both sides alternate between the buffers
 is implied. The index of the list's last command (6 bits per buffer) travels beside the request as
 qualified data and stays stable until the done toggle comes back. ``beam_cmd`` copies it when the
 request arrives, reads the buffer on ``beam_clk`` and sends one command a cycle, marking the first and
-last command of the list. A full list of 64 commands takes 64 cycles of ``beam_clk`` (205 ns), which
+last command of the list. The read enable of a buffer is high only in a cycle in which ``beam_cmd``
+reads one of its commands. A full list of 64 commands takes 64 cycles of ``beam_clk`` (205 ns), which
 fits within an occasion of four profiles (256 ns at N = 4).
+
+A beam reset clears the request synchronizers in ``beam_cmd``, and a core or a beam reset clears the
+done synchronizers in ``child_sched``. Each is clear from the second clock edge of the reset on, after
+its unit's reset register. A core reset alone leaves the request synchronizers running, and they take
+the cleared request toggles within three edges of ``beam_clk``.
 
 Reports
 ~~~~~~~
@@ -511,6 +523,10 @@ Pin                Domain        Synchronized reset
 ``beam_rst_n``     beam          ``beam_rst``
 ``beam_rst_n``     core          ``beam_rst_core``
 =================  ============  ===============================
+
+In ``func`` a synchronized reset rises as its pin is asserted, without waiting for a clock edge, and
+falls at the third edge of its clock after the pin is released, so the domain's flops still see it at
+those three edges.
 
 The synchronizer flops are unscanned flops with an asynchronous clear. Every other flop has a
 synchronous reset, because no ASAP7 scan flop has an asynchronous one. Each unit registers its reset
@@ -795,7 +811,7 @@ join the macros' M4 supply pins.
      - 6.48 um
 
 The limit is a static drop of 2% of the supply on each rail. The check runs at the typical corner
-(0.70 V), so that is 14 mV on VDD and 14 mV on VSS. The macros draw about 53 mW from their own timing
+(0.70 V), so that is 14 mV on VDD and 14 mV on VSS. The macros draw about 61 mW from their own timing
 views at 1 GHz (2.8 mW for each 256x64, 3.7 mW for each beam list and 2.8 mW for the codebook), and the
 analysis adds 0.2 mW to each 256x64 to reach the 3 mW estimate. The bank array is dense, with 16 x 3 mW
 over 101 x 170 um giving 2.8 W/mm2. A grid fed over every top strap shows almost no drop, so the check
@@ -959,6 +975,12 @@ The project's own checks cover what sign-off does not: a scan shift simulation t
 which also checks that no macro is enabled during shift, a four-state reset simulation in which no
 control output is unknown after reset, and ``scripts/check_floorplan.tcl``, which holds the placed
 design and the flow settings to the floorplan and scan targets above.
+
+RTL runs of the testbench can also bind checks into the design (``tb/prach_engine_rtl_checks.sv``):
+the release of each reset synchronizer, the toggle synchronizers in reset, the read enables of the list
+buffers, and the idle of the peak search with the places that its reads and events hold. They are not
+part of the sign-off bench, which must not reach inside the design, and they run only when the
+testbench is built with that file.
 
 Later merge rule
 ----------------

@@ -71,7 +71,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
  codebook packet that was accepted and still waits in the input register is kept through a core reset
  and written after it.
  
-@@ -263,7 +263,7 @@
+@@ -269,7 +269,7 @@
  ~~~~~~~~~~~~~~~~~~~~~~~~~
  
  The active set of 16 entries sits in flops. A detection is first registered inside ``hyp_table`` and
@@ -80,7 +80,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
  match the lowest free entry, is picked from flops and updated at the end of that cycle. The detection
  one cycle later sees the result. The match and update rules are those of the interface.
  
-@@ -289,6 +289,8 @@
+@@ -295,6 +295,8 @@
    correction
  - the next free entry is found a cycle ahead
  - the priority runs in groups of four, and the one-hot match select is registered
@@ -89,7 +89,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
  - power, beam and TA are written a cycle late and read through a bypass
  - the reset is kept out of the loop's update enable
  - each entry flop takes its enable through a hold mux on D
-@@ -299,6 +301,16 @@
+@@ -305,6 +307,16 @@
  The TA bounds are not stored in the entries. A write of ``TA_WINDOW`` therefore takes effect at the
  next detection, and there are no stored bounds to rebuild.
  
@@ -106,7 +106,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
  Records and shadow set
  ~~~~~~~~~~~~~~~~~~~~~~
  
-@@ -713,7 +725,7 @@
+@@ -729,7 +741,7 @@
     * - East, north part
       - 49 wide
       - records A and B stacked, hypothesis table against them
@@ -115,7 +115,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
     * - East, south part
       - 49 wide
       - noise floor, peak search, report unit
-@@ -902,7 +914,7 @@
+@@ -918,7 +930,7 @@
  
  So about 680 ps of logic and wire fit at placement, and (841 - 100) / 1.05 = 706 ps after routing. The
  30 ps between the two reserves is what routing may add to the loop's wires. The 100 ps kept after
@@ -124,9 +124,9 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
  
  After detailed routing the flow extracts the wires and repairs once more against the extracted
  parasitics. Setup is repaired by sizing and Vt swap only, and hold by delay buffers at SS and FF in
-@@ -960,15 +972,18 @@
- control output is unknown after reset, and ``scripts/check_floorplan.tcl``, which holds the placed
- design and the flow settings to the floorplan and scan targets above.
+@@ -982,15 +994,18 @@
+ part of the sign-off bench, which must not reach inside the design, and they run only when the
+ testbench is built with that file.
  
 -Later merge rule
 -----------------

@@ -79,8 +79,8 @@ eco-place: $(ECO_NETLIST) $(ECO_BASE_ODB)
 
 # Checks of the ECO database: the cell count and the supply grid's shapes
 # against the base, the loop's slack on both on global-route estimates, the
-# routed targets on the ECO sign-off run's extraction, and the scan shift
-# simulation
+# routed targets on the ECO sign-off run's extraction, the scan shift
+# simulation and the revision's bench with the RTL checks bound in
 ECO_CHECKS_DIR := $(BUILD)/checks_eco
 
 eco-checks: $(ECO_FINAL)
@@ -98,7 +98,8 @@ eco-checks: $(ECO_FINAL)
 	    openroad -no_init -exit -threads $(THREADS) flow/scripts/eco_loop.tcl > $(ECO_CHECKS_DIR)/loop_$$stage.log 2>&1 || status=1; \
 	done; \
 	scripts/check_scan_shift.sh $(ECO_FINAL) $(BUILD)/scan_shift_eco > $(ECO_CHECKS_DIR)/scan_shift.log 2>&1 || status=1; \
-	for log in eco_count grid routed loop_base loop_eco scan_shift; do echo "== $$log"; tail -n 12 $(ECO_CHECKS_DIR)/$$log.log; done; \
+	scripts/check_rtl_binds.sh $(ECO_SRC) $(BUILD)/rtl_binds_eco > $(ECO_CHECKS_DIR)/rtl_binds.log 2>&1 || status=1; \
+	for log in eco_count grid routed loop_base loop_eco scan_shift rtl_binds; do echo "== $$log"; tail -n 12 $(ECO_CHECKS_DIR)/$$log.log; done; \
 	exit $$status
 
 # Sign-off runs from the project's root, where the base revision's RTL and

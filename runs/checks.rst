@@ -57,3 +57,12 @@ committed, and failed as it should.
   with exit 1. On E8's database as built all 82,350 special shapes of ``VDD`` and ``VSS`` match
   R8's on the 16 layers that carry them (M1 to M9 but M4) with ``GRID PASS``, in 12 seconds and
   1.0 GB.
+- ``scripts/check_rtl_binds.sh`` on a copy of the sources with draw 16 of the sign-off's mutants
+  written into ``reset_sync`` for ``u_beam_rst_core_sync`` only (``test_mode`` held at 1 there). Every
+  one of the ten runs failed on the bound check, for example ``FAIL  test=backpressure  BENCH FAIL
+  backpressure: prach_engine_tb.dut.u_beam_rst_core_sync.u_check: reset released after 0 of the three
+  clock edges (core cycle 65, 65.500 ns)``, and the script ended with ``RTL BINDS FAIL``, exit 1. On
+  the sources as committed it gives ``RTL BINDS PASS: 10 runs``, and on the merge-rule revision's
+  patched copy ``RTL BINDS PASS: 12 runs``. Before the file was in the repository's index,
+  ``eco/apply.sh`` left it out of the patched copy and the script failed on the build, as a missing
+  file should.

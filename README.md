@@ -146,8 +146,12 @@ Open:
 - Port registers: the sign-off limit of 50 ps passes, but the specification's own 30 ps is missed
   (42.6 ps in R8, F1 and F2, 41.9 ps in the merge-rule revision). It stands in `signoff/pending` as
   the project row `port_register_skew`.
-- Four surviving mutants of the base design, each traced to RTL lines that leave it uncatchable at the
-  ports (record *Surviving mutants of the base design*).
+- Four surviving mutants in sign-off (draws 14, 16, 19 and 22), whose bench may only use the ports.
+  Checks bound into the RTL (`tb/prach_engine_rtl_checks.sv`, run by `scripts/check_rtl_binds.sh`
+  in CI, `make checks` and `make eco-checks`) now catch 14, 16 and 19 in RTL runs, from the
+  specification's rules for reset release, synchronizers in reset and list buffer reads. Draw 22
+  behaves as the frozen RTL in every reachable state, so no check can catch it (record *Surviving
+  mutants of the base design*).
 
 ## The merge-rule revision and the trace comparisons
 
@@ -165,15 +169,17 @@ is read from `$FLOW_HOME/platforms/asap7`. Nothing else is installed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: synthesis, floorplan, power grid and global placement, then `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database, the floorplan and scan check and the four-state reset simulation |
+| `make ci` | the test command: synthesis, floorplan, power grid and global placement, then `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database, the floorplan and scan check, the four-state reset simulation and the bench with the RTL checks bound in |
 | `make synth` | Yosys synthesis into `build/synth/` (`LANES=4` by default) |
 | `make place` | floorplan, power grid, global placement with scan stitching, repair and detailed placement into `build/flow/` |
 | `make route`, `make fix`, `make final` | clock trees, global and detailed routing, the routed repair on extracted parasitics with fill, and the final database, DEF, netlist and GDS |
 | `make signoff` | every stage to the final database, the full sign-off run with `--record`, `make checks`, then the ECO revision's stage, sign-off run and checks (`make eco-signoff`) |
 | `make views` | hand-off views of the base revision into `build/views/prach_engine/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) and their checks; `VIEWS_ODB=build/flow_eco/7_2_eco_hold.odb VIEWS_REVISION=prach_engine_eco` for the merge-rule revision |
-| `make checks` | the project's own checks on the final database: floorplan and scan targets, SLVT share and routed loop slack, four-state reset simulation, scan shift simulation |
+| `make checks` | the project's own checks on the final database: floorplan and scan targets, SLVT share and routed loop slack, four-state reset simulation, scan shift simulation, and the bench with the RTL checks bound in |
 | `scripts/trace_compare.sh A B` | port traces of every bench run for two RTL revisions, cycle by cycle |
 | `scripts/check_reset_x.sh` | four-state reset simulation of the RTL in Icarus |
+| `scripts/check_rtl_binds.sh [SRC] [OUT]` | every bench run of the RTL in Verilator with `tb/prach_engine_rtl_checks.sv` bound into the design |
+| `scripts/drop_map.py CSV NET_V SUPPLY_V LIMIT PNG` | drop map picture of one rail from a sign-off run's `ir` table |
 | `scripts/check_scan_shift.sh ODB OUT` | scan shift simulation of every chain of a stage database in Icarus |
 | `scripts/report_excerpts.py SIGNOFF FLOW OUT` | short excerpts of a sign-off run for the run records |
 
@@ -190,6 +196,16 @@ checks (80 minutes in run F1, 74 in run F2).
 
 `.ci/run` calls `make ci`. Each stage is redone when the content of its inputs changes, not their
 dates, and every stage runs with a fixed thread count (`THREADS`, 4 by default, 10 for the flow part of CI).
+
+CI took 22 minutes 18 seconds on the commit of release 1.1 (`.ci/run` with `HOME` unset, in a fresh
+clone), against the aim of 20. Its two parts run side by side, and the flow part is the longer one.
+From the file times of that build folder, synthesis took 2 minutes 3 seconds, the floorplan 22
+seconds, the power grid 1 minute 26 seconds, global placement 16 minutes 15 seconds, and the early
+sign-off run and the floorplan check about 1 minute 40 seconds on its database. The RTL part (bench,
+coverage and mutants at four threads, then the four-state reset simulation) ended after 6 minutes 46
+seconds, and its four cores then idle for 15 minutes. Global placement is the cost: it is timing driven,
+with two rounds of electrical repair and timing on 61,000 cells, and it is the real flow's stage, so
+CI runs it as the flow does.
 
 ## Repository
 

@@ -77,7 +77,7 @@ $(eval $(call stage_rules,3_place,$(FLOW_DIR)/3_1_global_place.odb))
 $(eval $(call stage_rules,4_cts,$(FLOW_DIR)/3_place.odb,flow/scripts/clock_lib.tcl flow/scripts/port_registers.tcl))
 $(eval $(call stage_rules,5_1_grt,$(FLOW_DIR)/4_cts.odb,flow/scripts/clock_lib.tcl flow/scripts/port_registers.tcl))
 $(eval $(call stage_rules,5_route,$(FLOW_DIR)/5_1_grt.odb,flow/scripts/clock_lib.tcl))
-$(eval $(call stage_rules,5_3_fix,$(FLOW_DIR)/5_route.odb,flow/scripts/clock_lib.tcl flow/scripts/port_registers.tcl flow/scripts/views_spef.tcl))
+$(eval $(call stage_rules,5_3_fix,$(FLOW_DIR)/5_route.odb,flow/scripts/clock_lib.tcl flow/scripts/port_registers.tcl flow/scripts/route_lib.tcl flow/scripts/views_spef.tcl))
 $(eval $(call stage_rules,6_final,$(FLOW_DIR)/5_3_fix.odb,flow/scripts/clock_lib.tcl flow/scripts/port_registers.tcl flow/scripts/final_db.tcl flow/scripts/routed_image.tcl))
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb

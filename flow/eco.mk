@@ -38,7 +38,7 @@ $(ECO_NETLIST): $(BUILD)/eco/synth.sha
 # ECO stage
 $(ECO_FLOW_DIR)/7_eco.sha: $(ECO_NETLIST) $(ECO_BASE_ODB) FORCE
 	@flow/stamp.sh $@ "$$(openroad -version) $$(yosys -V)" $(ECO_NETLIST) $(ECO_BASE_ODB) flow/scripts/7_eco.tcl \
-	  flow/scripts/eco_lib.tcl flow/scripts/eco_netlist.tcl flow/scripts/clock_lib.tcl $(SHARED_SCRIPTS) \
+	  flow/scripts/eco_lib.tcl flow/scripts/eco_netlist.tcl flow/scripts/route_lib.tcl flow/scripts/clock_lib.tcl $(SHARED_SCRIPTS) \
 	  $(ECO_SRC)/$(SDC_FUNC) flow/config.mk
 
 ECO_RUN = BUILD_DIR=$(ECO_FLOW_DIR) ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_NETLIST=$(ECO_NETLIST) ECO_LIMIT=$(ECO_LIMIT) \
@@ -62,7 +62,7 @@ $(ECO_FLOW_DIR)/7_1_eco_fix.odb: $(ECO_FLOW_DIR)/7_1_eco_fix.sha
 # Hold buffers on the routed database after the swaps
 $(ECO_FLOW_DIR)/7_2_eco_hold.sha: $(ECO_FLOW_DIR)/7_1_eco_fix.odb FORCE
 	@flow/stamp.sh $@ "$$(openroad -version)" $(ECO_FLOW_DIR)/7_1_eco_fix.odb $(ECO_BASE_ODB) flow/scripts/7_2_eco_hold.tcl \
-	  flow/scripts/eco_lib.tcl flow/scripts/views_spef.tcl flow/scripts/clock_lib.tcl $(SHARED_SCRIPTS) \
+	  flow/scripts/eco_lib.tcl flow/scripts/route_lib.tcl flow/scripts/views_spef.tcl flow/scripts/clock_lib.tcl $(SHARED_SCRIPTS) \
 	  $(ECO_SRC)/$(SDC_FUNC) $(ECO_SRC)/$(SDC_SHIFT) flow/config.mk
 
 $(ECO_FLOW_DIR)/7_2_eco_hold.odb: $(ECO_FLOW_DIR)/7_2_eco_hold.sha

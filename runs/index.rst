@@ -38,6 +38,8 @@ E8   39a8800      ECO of R8, GDS, sign-off  +7.2      0           +3.4   0      
 F2   1775ca7      sign-off of R8 and E8     +7.2      0           +3.4   0         0    60,955 (synth)   9,638
 D1   1775ca7+     power and ir of R8        n/a       n/a         n/a    n/a       n/a  n/a              n/a
 D2   1775ca7+     power and ir of E8        n/a       n/a         n/a    n/a       n/a  n/a              n/a
+T1   4fd75d3+     routed repair, stopped    n/a       n/a         n/a    n/a       n/a  n/a              n/a
+T2   4fd75d3+     routed repair on R8       +27.6     n/a         +4.5   n/a       884  n/a              n/a
 ===  ===========  ========================  ========  ==========  =====  ========  ===  ===============  =============
 
 (*) S1 and P0 ran on the RTL of the first integration while it was still being edited, so their
@@ -74,6 +76,9 @@ F2 reran both sign-off configurations and the checks at 1775ca7 on R8's and E8's
 rebuilt nothing; its row gives the base revision, and its merge-rule figures equal E8's.
 D1 and D2 ran ``signoff run --only power,ir`` at commit 1775ca7 with the limits corrected after
 release 1.1 (no ``macro_mw`` entry for the beam lists and the codebook) on R8's and E8's databases.
+T1 and T2 reran the routed repair on R8's routed database with an incremental route of the changed
+nets (T2 with flavour swaps first); T2's figures are its own extraction, and its DRC column is the
+router's count of violations left.
 
 E3's WNS is the loop's slack at the end of trial F, the one E3 trial that ran to its end (see its
 record). (****) R5's row gives the routed, extracted figures before its routed repair.
@@ -107,3 +112,4 @@ Records:
 - *Runs E7 and E8: scan splice and slew of the merge-rule ECO*
 - *Run F2: release sign-off with the merge-rule revision of run E8*
 - *Runs D1 and D2: power and static drop on the corrected limits*
+- *Trials T1 and T2: a routed repair that routes only what it changes*

@@ -2,6 +2,7 @@
 source [file dirname [info script]]/lib.tcl
 source [file dirname [info script]]/clock_lib.tcl
 source [file dirname [info script]]/port_registers.tcl
+source [file dirname [info script]]/route_lib.tcl
 set script_dir [file dirname [info script]]
 
 # Extracted parasitics
@@ -32,71 +33,6 @@ proc routed_slacks {} {
   return [lmap slack $slacks {expr {$slack * 1e12}}]
 }
 
-# Detailed route of the destroyed nets
-#
-# A pin of a net that kept its wires can lose its last access point to the
-# new wires around it (DRT-1231). The router names the pin, so the nets on
-# that pin's cell lose their wires too and the route runs again.
-proc route_changed_nets {round} {
-  set block [ord::get_db_block]
-  set log $::build_dir/5_3_fix_drt.log
-  set named [dict create]
-  set clock_nets [dict create]
-  foreach cell [clock_tree_cells] {
-    dict set clock_nets [[output_iterm $cell] getNet] 1
-  }
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    utl::teeFileBegin $log
-    set failed [catch {
-      detailed_route -output_drc $::report_dir/5_3_fix_drc.rpt -output_maze $::build_dir/maze.log -verbose 1
-    } message]
-    utl::teeFileEnd
-    if {!$failed} {
-      return
-    }
-    set file [open $log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-    close $file
-    if {[llength $pins] == 0} {
-      error $message
-    }
-    set nets {}
-    foreach {line pin} $pins {
-      regsub {/[^/]+$} $pin {} name
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        error "DRT-1231 names $pin, which is not in the database"
-      }
-
-      # A pin named again takes its neighbours' signal nets along
-      set cells [list $inst]
-      if {[dict exists $named $pin]} {
-        set box [$inst getBBox]
-        set reach [dbu 1.0]
-        foreach other [$block getInsts] {
-          set near [$other getBBox]
-          if {[$near xMax] >= [$box xMin] - $reach && [$near xMin] <= [$box xMax] + $reach &&
-              [$near yMax] >= [$box yMin] - $reach && [$near yMin] <= [$box yMax] + $reach} {
-            lappend cells $other
-          }
-        }
-      }
-      dict set named $pin 1
-      foreach cell $cells {
-        foreach iterm [$cell getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" && ![dict exists $clock_nets $net]} {
-            odb::dbWire_destroy [$net getWire]
-            lappend nets [$net getName]
-          }
-        }
-      }
-    }
-    puts "Round $round, route attempt $attempt: [expr {[llength $pins] / 2}] pins without access, [llength [lsort -unique $nets]] more nets routed again"
-  }
-  error "detailed route of round $round failed four times"
-}
-
 set ::clock_tree_built 1
 load_stage 5_route.odb {slow fast}
 set_propagated_clock [all_clocks]
@@ -116,9 +52,9 @@ reserve_loop_margin
 
 # Rounds of repair
 #
-# A round sizes and buffers on the last extraction, routes the changed nets
-# again and extracts the result. In run R4 the one round gave 25 ps of setup
-# back in that route, so a second round follows while setup or hold misses.
+# A round repairs on the last extraction, routes the nets of new and resized
+# cells again and extracts the result. A second round follows while setup or
+# hold misses there.
 hold_clock_tree 1
 set max_rounds 2
 for {set round 1} {$round <= $max_rounds} {incr round} {
@@ -132,23 +68,33 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   # Repair
   #
-  # Setup by sizing only, since the buffering and cloning moves stop on nets
-  # whose routes the database does not hold as global routes (RSZ-0074).
-  # Sizing keeps each net as extracted, apart from its pin loads. Then hold at
-  # SS and FF in the functional mode and in the shift mode.
+  # Setup by flavour swaps first, which keep every wire as routed. Sizing
+  # follows only where they leave setup missed, since a resized cell's nets
+  # are routed again. The buffering and cloning moves stop on nets whose
+  # routes the database does not hold as global routes (RSZ-0074). Then hold
+  # at SS and FF in the functional mode and in the shift mode.
   global_route -start_incremental
-  repair_timing -setup -setup_margin $routed_setup_margin_ps -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100
+  repair_timing -setup -setup_margin $routed_setup_margin_ps -sequence vt_swap -skip_last_gasp -repair_tns 100
+  set swapped_setup [lindex [routed_slacks] 0]
+  puts [format "Round %d, flavour swaps: setup %.1f ps (loop at +100 ps)" $round $swapped_setup]
+  if {$swapped_setup < 0.0} {
+    repair_timing -setup -setup_margin $routed_setup_margin_ps -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100
+  }
   repair_timing -hold -hold_margin $routed_hold_margin_ps
   read_sdc $::env(SDC_SHIFT)
   repair_timing -hold -hold_margin $routed_hold_margin_ps
   read_sdc $::env(SDC_FUNC)
   reserve_loop_margin
 
-  # Only new and changed cells move
+  # Only new and resized cells move
+  #
+  # A flavour swap keeps its place too. Left free, the legalizer moved 15 of
+  # 524 swapped cells by up to 1.2 um on R8's database, and their nets then
+  # had to be routed again.
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       lassign [dict get $before [$inst getName]] master
-      if {$master eq [[$inst getMaster] getName]} {
+      if {[flavour_base $master] eq [flavour_base [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
       }
     }
@@ -162,20 +108,35 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   # Wires routed again
   #
-  # Nets of changed cells get new global routes. In run R5 an incremental
-  # detailed route of only those nets stopped with DRT-1231 on pins of
-  # unchanged cells, a different pin on each retry and each retry a whole
-  # route, so every signal net loses its wires and is routed again along
-  # its guides. The clock tree keeps its wires, apart from nets on a changed
-  # cell.
+  # A cell that changed only its threshold flavour keeps its nets' wires,
+  # since the flavours of a cell share one footprint and pin layout, so a
+  # round of swaps alone needs no route. Once any cell is new, moved or
+  # resized, every signal net outside the clock tree loses its wires and is
+  # routed again along its guides, and the tree keeps its wires apart from
+  # nets on a changed cell. An incremental route of only the changed nets on
+  # R8's routed database stopped twice with DRT-1231 on unchanged pins, and
+  # its third attempt ended with 884 violations (trials T1 and T2).
   set touched {}
   set changed 0
+  set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      continue
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] old_master x y
+      if {[list $old_master $x $y] eq [list $master {*}[$inst getLocation]]} {
+        continue
+      }
+      if {[list $x $y] eq [$inst getLocation] && [flavour_base $old_master] eq [flavour_base $master]} {
+        incr swapped
+        continue
+      }
     }
     incr changed
+    if {$changed <= 20} {
+      set was [expr {[dict exists $before $name] ? [dict get $before $name] : "new"}]
+      puts "  changed: $name, $was -> $master [$inst getLocation] [$inst getPlacementStatus]"
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -184,25 +145,29 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
   }
   set touched [lsort -unique $touched]
-  set clock_nets [dict create]
-  foreach cell [clock_tree_cells] {
-    dict set clock_nets [[output_iterm $cell] getNet] 1
-  }
   set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
+  if {$changed > 0} {
+    set clock_nets [dict create]
+    foreach cell [clock_tree_cells] {
+      dict set clock_nets [[output_iterm $cell] getNet] 1
     }
-    if {[dict exists $clock_nets $net] && $net ni $touched} {
-      continue
+    foreach net [$block getNets] {
+      if {[$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[dict exists $clock_nets $net] && $net ni $touched} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
   }
-  puts "Round $round: cells new, resized or moved: $changed; nets with new global routes: [llength $touched]; nets routed again: $destroyed"
+  puts "Round $round: cells new, resized or moved: $changed; flavour swaps in place: $swapped; nets on changed cells: [llength $touched]; nets routed again: $destroyed"
   global_connect
   global_route -end_incremental -congestion_report_file $report_dir/5_3_fix_congestion_$round.rpt
-  route_changed_nets $round
+  if {$destroyed > 0} {
+    route_unrouted_nets $report_dir/5_3_fix_drc.rpt $build_dir/5_3_fix_drt.log "Round $round"
+  }
 
   # Extraction of the result
   write_stage 5_3_fix_route_$round

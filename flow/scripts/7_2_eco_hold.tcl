@@ -14,6 +14,7 @@
 source [file dirname [info script]]/lib.tcl
 source [file dirname [info script]]/clock_lib.tcl
 source [file dirname [info script]]/eco_lib.tcl
+source [file dirname [info script]]/route_lib.tcl
 
 set eco_limit $::env(ECO_LIMIT)
 set stage 7_2_eco_hold
@@ -280,7 +281,7 @@ if {[catch {global_route -end_incremental -allow_congestion -congestion_report_f
   global_route -allow_congestion -congestion_report_file $report
 }
 puts "ECO nets routed again: [llength [lsort -unique $touched]]"
-eco_detailed_route $report_dir/${stage}_drc.rpt $build_dir/${stage}_drt.log
+route_unrouted_nets $report_dir/${stage}_drc.rpt $build_dir/${stage}_drt.log ECO
 check_antennas -report_file $report_dir/${stage}_antennas.rpt
 
 # Fill

@@ -2,6 +2,7 @@
 source [file dirname [info script]]/lib.tcl
 source [file dirname [info script]]/clock_lib.tcl
 source [file dirname [info script]]/eco_lib.tcl
+source [file dirname [info script]]/route_lib.tcl
 
 set base_odb $::env(ECO_BASE_ODB)
 set eco_limit $::env(ECO_LIMIT)
@@ -1106,7 +1107,7 @@ if {[info exists ::env(ECO_PLACE_ONLY)] && $::env(ECO_PLACE_ONLY)} {
 
 # Detailed route
 puts "ECO nets routed again: [llength $touched]"
-eco_detailed_route $report_dir/7_eco_drc.rpt $build_dir/7_eco_drt.log
+route_unrouted_nets $report_dir/7_eco_drc.rpt $build_dir/7_eco_drt.log ECO
 check_antennas -report_file $report_dir/7_eco_antennas.rpt
 
 # Fill

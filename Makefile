@@ -28,7 +28,7 @@ export PLATFORM_DIR NETLIST SDC_FUNC SDC_SHIFT
 export LIB_SLOW LIB_TYPICAL LIB_FAST TECH_LEF SC_LEFS MACRO_LEFS
 export CORE_WIDTH CORE_HEIGHT SIGNAL_LAYERS
 
-.PHONY: all flow synth floorplan pdn global_place place cts grt route fix final early early-synth signoff checks ci clean FORCE
+.PHONY: all flow synth floorplan pdn global_place place cts grt route fix final early early-synth signoff base-signoff checks ci clean FORCE
 
 all: flow
 flow: final
@@ -100,15 +100,28 @@ early: $(FLOW_DIR)/3_place.odb
 # The full sign-off run of the base revision and the project's own checks of
 # what it does not judge, then the same for the merge-rule ECO revision. All
 # parts always run; the target fails if any fails.
+#
+# The base revision's sign-off run goes beside the ECO stages, and the ECO
+# stage's detailed route waits for its marker (ECO_ROUTE_AFTER), since a
+# sign-off run beside that route left 2 GB of the machine's 47 free in a
+# trial. The base checks need little memory and go beside the route.
 SIGNOFF_OUT := $(BUILD)/signoff
 CHECKS_DIR := $(BUILD)/checks
 SCAN_SHIFT_DIR := $(BUILD)/scan_shift
+SIGNOFF_DONE := $(BUILD)/signoff.done
 
 signoff: $(FLOW_DIR)/6_final.odb $(NETLIST)
+	rm -f $(SIGNOFF_DONE)
+	status=0; \
+	$(MAKE) -j2 -k base-signoff eco ECO_ROUTE_AFTER=$(SIGNOFF_DONE) || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+base-signoff: $(FLOW_DIR)/6_final.odb $(NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) --record -j $(THREADS) || status=$$?; \
+	touch $(SIGNOFF_DONE); \
 	$(MAKE) checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 checks: $(FLOW_DIR)/6_final.odb

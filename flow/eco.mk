@@ -16,7 +16,7 @@ ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_LIMIT := 400
 ECO_FINAL := $(ECO_FLOW_DIR)/7_2_eco_hold.odb
 
-.PHONY: eco eco-place eco-synth eco-checks eco-signoff
+.PHONY: eco eco-place eco-synth eco-checks eco-checks-database eco-checks-routed eco-signoff eco-signoff-run
 
 eco: $(ECO_FINAL)
 eco-synth: $(ECO_NETLIST)
@@ -42,7 +42,7 @@ $(ECO_FLOW_DIR)/7_eco.sha: $(ECO_NETLIST) $(ECO_BASE_ODB) FORCE
 	  $(ECO_SRC)/$(SDC_FUNC) flow/config.mk
 
 ECO_RUN = BUILD_DIR=$(ECO_FLOW_DIR) ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_NETLIST=$(ECO_NETLIST) ECO_LIMIT=$(ECO_LIMIT) \
-  SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) SDC_SHIFT=$(ECO_SRC)/$(SDC_SHIFT)
+  SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) SDC_SHIFT=$(ECO_SRC)/$(SDC_SHIFT) ECO_ROUTE_AFTER=$(ECO_ROUTE_AFTER)
 
 $(ECO_FLOW_DIR)/7_eco.odb: $(ECO_FLOW_DIR)/7_eco.sha
 	mkdir -p $(ECO_FLOW_DIR)/logs
@@ -79,19 +79,20 @@ eco-place: $(ECO_NETLIST) $(ECO_BASE_ODB)
 
 # Checks of the ECO database: the cell count and the supply grid's shapes
 # against the base, the loop's slack on both on global-route estimates, the
-# routed targets on the ECO sign-off run's extraction, the scan shift
-# simulation and the revision's bench with the RTL checks bound in
+# scan shift simulation and the revision's bench with the RTL checks bound
+# in, then the routed targets on the ECO sign-off run's extraction
 ECO_CHECKS_DIR := $(BUILD)/checks_eco
+ECO_CHECK_LOGS := eco_count grid loop_base loop_eco scan_shift rtl_binds
 
-eco-checks: $(ECO_FINAL)
+eco-checks: eco-checks-database eco-checks-routed
+
+eco-checks-database: $(ECO_FINAL)
 	mkdir -p $(ECO_CHECKS_DIR)
 	status=0; \
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_FINAL) ECO_LIMIT=$(ECO_LIMIT) \
 	  openroad -no_init -exit scripts/eco_count.tcl > $(ECO_CHECKS_DIR)/eco_count.log 2>&1 || status=1; \
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_FINAL) \
 	  openroad -no_init -exit scripts/check_grid_unchanged.tcl > $(ECO_CHECKS_DIR)/grid.log 2>&1 || status=1; \
-	FINAL_ODB=$(ECO_FINAL) SPEF_SLOW=$(BUILD)/signoff_eco/parasitics/SS.spef SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) \
-	  openroad -no_init -exit -threads $(THREADS) scripts/check_routed.tcl > $(ECO_CHECKS_DIR)/routed.log 2>&1 || status=1; \
 	for stage in base eco; do \
 	  odb=$(ECO_BASE_ODB); [ $$stage = base ] || odb=$(ECO_FINAL); \
 	  BUILD_DIR=$(ECO_CHECKS_DIR) LOOP_ODB=$$odb LOOP_STAGE=loop_$$stage SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) \
@@ -99,7 +100,15 @@ eco-checks: $(ECO_FINAL)
 	done; \
 	scripts/check_scan_shift.sh $(ECO_FINAL) $(BUILD)/scan_shift_eco > $(ECO_CHECKS_DIR)/scan_shift.log 2>&1 || status=1; \
 	scripts/check_rtl_binds.sh $(ECO_SRC) $(BUILD)/rtl_binds_eco > $(ECO_CHECKS_DIR)/rtl_binds.log 2>&1 || status=1; \
-	for log in eco_count grid routed loop_base loop_eco scan_shift rtl_binds; do echo "== $$log"; tail -n 12 $(ECO_CHECKS_DIR)/$$log.log; done; \
+	for log in $(ECO_CHECK_LOGS); do echo "== $$log"; tail -n 12 $(ECO_CHECKS_DIR)/$$log.log; done; \
+	exit $$status
+
+eco-checks-routed: $(ECO_FINAL)
+	mkdir -p $(ECO_CHECKS_DIR)
+	status=0; \
+	FINAL_ODB=$(ECO_FINAL) SPEF_SLOW=$(BUILD)/signoff_eco/parasitics/SS.spef SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) \
+	  openroad -no_init -exit -threads $(THREADS) scripts/check_routed.tcl > $(ECO_CHECKS_DIR)/routed.log 2>&1 || status=1; \
+	echo "== routed"; tail -n 12 $(ECO_CHECKS_DIR)/routed.log; \
 	exit $$status
 
 # Sign-off runs from the project's root, where the base revision's RTL and
@@ -109,8 +118,12 @@ ECO_DESIGN_JSON := $(BUILD)/eco/design.json
 $(ECO_DESIGN_JSON): $(ECO_NETLIST) scripts/eco_design_json.py
 	scripts/eco_design_json.py $(ECO_SRC) $@
 
+# The checks that need no extraction run beside the sign-off run.
 eco-signoff: $(ECO_FINAL) $(ECO_NETLIST) $(ECO_DESIGN_JSON)
 	status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff_eco --record -j $(THREADS) || status=$$?; \
-	$(MAKE) eco-checks || status=1; \
+	$(MAKE) -j2 -k eco-signoff-run eco-checks-database || status=1; \
+	$(MAKE) eco-checks-routed || status=1; \
 	exit $$status
+
+eco-signoff-run: $(ECO_FINAL) $(ECO_NETLIST) $(ECO_DESIGN_JSON)
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff_eco --record -j $(THREADS)

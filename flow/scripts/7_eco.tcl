@@ -1106,6 +1106,22 @@ if {[info exists ::env(ECO_PLACE_ONLY)] && $::env(ECO_PLACE_ONLY)} {
 }
 
 # Detailed route
+#
+# Under make signoff the base revision's sign-off run goes beside this stage,
+# and the two do not fit in memory together with the route (45.2 GB of 47 in
+# use with the sign-off run at four threads), so the route waits for the
+# marker that the sign-off run leaves when it ends.
+if {[info exists ::env(ECO_ROUTE_AFTER)] && $::env(ECO_ROUTE_AFTER) ne ""} {
+  set waited 0
+  while {![file exists $::env(ECO_ROUTE_AFTER)]} {
+    if {$waited >= 4 * 3600} {
+      utl::error FLW 96 "no $::env(ECO_ROUTE_AFTER) after four hours"
+    }
+    after 30000
+    incr waited 30
+  }
+  puts "ECO detailed route: waited $waited s for the base sign-off run"
+}
 puts "ECO nets routed again: [llength $touched]"
 route_unrouted_nets $report_dir/7_eco_drc.rpt $build_dir/7_eco_drt.log ECO
 check_antennas -report_file $report_dir/7_eco_antennas.rpt

@@ -137,12 +137,21 @@ Open:
   cells on loop swaps. The limit in the statement of work is on cells added or moved, and
   `scripts/eco_count.tcl` counts resized cells (flavour swaps included) as well. That stricter count
   was kept.
-- The release run is not one uninterrupted `make signoff`: a full run of both revisions takes about
+- The release run is not one uninterrupted `make signoff`: a full run of both revisions took about
   seven and a half hours here (R8's base part five hours 20 minutes, E8's ECO part about two hours),
-  so it was split by session stops and completed by F2 in the same build folder.
+  so it was split by session stops and completed by F2 in the same build folder. `make signoff` now
+  runs the base revision's sign-off run beside the ECO stages up to the ECO route, the base checks
+  beside the ECO route and the ECO checks beside the ECO sign-off run, and the routed repair routes
+  only when a cell changes more than its flavour.
+  An incremental route of only the changed nets was tried on R8's routed database and was slower
+  than the full route and left 884 violations (record *Trials T1 and T2: a routed repair that
+  routes only what it changes*). No run of the new `make signoff` has been timed from an empty
+  folder.
 - Setup margin: the full reroute after the routed repair took 28 ps of the 35 ps kept in hand in R8
   (+35.0 ps before it, +7.2 ps at sign-off), and 30 to 50 ps in R6's two passes, so the margin is
-  thin.
+  thin. Flavour swaps alone reach +28.0 ps on R8's routed database with no route (trial T2), but the
+  15 hold buffers that the same database needs still force one. The hold misses lie on the write
+  data of two banks, which the routed extraction reads 13 to 18 ps worse than global routing.
 - Port registers: the sign-off limit of 50 ps passes, but the specification's own 30 ps is missed
   (42.6 ps in R8, F1 and F2, 41.9 ps in the merge-rule revision). It stands in `signoff/pending` as
   the project row `port_register_skew`.
@@ -173,7 +182,7 @@ is read from `$FLOW_HOME/platforms/asap7`. Nothing else is installed.
 | `make synth` | Yosys synthesis into `build/synth/` (`LANES=4` by default) |
 | `make place` | floorplan, power grid, global placement with scan stitching, repair and detailed placement into `build/flow/` |
 | `make route`, `make fix`, `make final` | clock trees, global and detailed routing, the routed repair on extracted parasitics with fill, and the final database, DEF, netlist and GDS |
-| `make signoff` | every stage to the final database, the full sign-off run with `--record`, `make checks`, then the ECO revision's stage, sign-off run and checks (`make eco-signoff`) |
+| `make signoff` | every stage to the final database, then the base revision's sign-off run with `--record` and `make checks` beside the ECO revision's stages, whose detailed route waits for the end of that sign-off run, then the ECO revision's sign-off run beside its checks (`make eco-signoff`) |
 | `make views` | hand-off views of the base revision into `build/views/prach_engine/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) and their checks; `VIEWS_ODB=build/flow_eco/7_2_eco_hold.odb VIEWS_REVISION=prach_engine_eco` for the merge-rule revision |
 | `make checks` | the project's own checks on the final database: floorplan and scan targets, SLVT share and routed loop slack, four-state reset simulation, scan shift simulation, and the bench with the RTL checks bound in |
 | `scripts/trace_compare.sh A B` | port traces of every bench run for two RTL revisions, cycle by cycle |

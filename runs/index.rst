@@ -112,4 +112,4 @@ Records:
 - *Runs E7 and E8: scan splice and slew of the merge-rule ECO*
 - *Run F2: release sign-off with the merge-rule revision of run E8*
 - *Runs D1 and D2: power and static drop on the corrected limits*
-- *Trials T1 and T2: a routed repair that routes only what it changes*
+- *Trials T1 to T3: a routed repair that routes only what it changes, and sign-off beside the ECO*

@@ -1,5 +1,5 @@
-Trials T1 and T2: a routed repair that routes only what it changes
-==================================================================
+Trials T1 to T3: a routed repair that routes only what it changes, and sign-off beside the ECO
+===============================================================================================
 
 Up to run R8 the routed repair (``5_3_fix``) sized cells on the routed database and then routed every
 signal net outside the clock tree again along its guides. In R8 that was 676 changed cells, 67,699
@@ -96,3 +96,31 @@ points to.
 - The causes of the violations that the incremental route reports on unchanged wiring, and of the
   two DRT-1231 pins, were not found.
 - Neither trial's database was signed off.
+
+Trial T3: the base sign-off run beside the ECO stages
+-----------------------------------------------------
+
+T3 tried the other half of a shorter ``make signoff`` on R8's final database, in the clone of runs R8,
+E8 and F2 with this session's sources up to commit d28af7e's parent and the corrected limits: the
+base revision's sign-off run at four threads (``signoff run signoff/prach_engine.toml -j 4``, not
+recorded) and then ``make checks`` at four threads, side by side with ``make eco`` at ten threads,
+which rebuilt the merge-rule revision from its synthesis on, because the ECO stage's scripts and the
+bench files in its stamp had changed.
+
+The sign-off run took 61 minutes (R8's own at ten threads, alone: 33) and used at most 11.2 GB. The
+machine reached 45.2 GB of 47 in use, with the ECO stage's detailed route at 28.9 GB and a sign-off
+step at 8.5 GB, and stayed above 40 GB for several minutes. The sign-off processes had their OOM
+score raised so that the route would survive. The first iteration of the ECO route took about 23
+minutes against 17 in E8. A sign-off run beside the ECO route is therefore not safe, and ``make
+signoff`` now lets the ECO stage's route wait for a marker that the base sign-off run leaves when it
+ends (commit d28af7e). That order has not been run.
+
+The run is also the first full sign-off run with the corrected limits. It passed 28 checks, among
+them ``power`` (84.95 mW) and ``ir`` (1.404%), DRC (3,607 s of its time), LVS, electrical and clocks,
+with setup +7.2 ps and hold +3.4 ps as in F2. It failed only ``record``::
+
+  FAIL  record       17 of 18 items passed, 0 s
+          fail listed: 1 figures are not in runs/signoff.csv (--record writes them): power_mw
+
+because it ran without ``--record``, so the new figure ``power_mw`` was never written to
+``runs/signoff.csv``. A recorded run was not made in this session.

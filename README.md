@@ -17,17 +17,20 @@ revisions (record *Run F2: release sign-off with the merge-rule revision of run 
 missed the slew limit. Runs D1 and D2 then measured power and static drop on the same two databases
 with the corrected limits (record *Runs D1 and D2: power and static drop on the corrected limits*).
 
-The base revision ends SIGNOFF OPEN with 26 checks passed and none failed. It meets setup and hold
+In F2 the base revision ends SIGNOFF OPEN with 26 checks passed and none failed. It meets setup and hold
 at every corner and mode, the slew, clock slew and port-register limits, and passes DRC, LVS,
 routing, equivalence, gate-level simulation, crossings, coverage and mutants. F2 left `power` and
 `ir` open, because the limits of that time gave `macro_mw` 0.0 for two macros and the command takes
 only figures above zero there. On the corrected limits both checks pass on R8's database in run D1
 (84.95 mW, worst drop 1.36% on `VDD` and 1.40% on `VSS` against 2%), so every check of the
-configuration has passed on R8, but in two runs: no single sign-off run has yet given SIGNOFF
-PASS. The merge-rule revision ends SIGNOFF OPEN in F2 with 27 checks passed (one more, `frozen`, than
-the base) and only `power` and `ir` open, and both pass on E8's database in run D2. It adds 400 counted cells (the limit), keeps the loop at +105.4 ps routed and
-has no pin over the slew limit (record *Runs E7 and E8: scan splice and slew of the merge-rule
-ECO*). The views of both revisions were built from R8 and E8 (see *Integration notes*).
+configuration has passed on R8, but in two runs. Trial T3 then ran the whole configuration once on
+R8's database with the corrected limits: 28 checks passed, `power` and `ir` among them, and only
+`record` failed, because that run was not recorded and `power_mw` is not yet in `runs/signoff.csv`.
+So no sign-off run has yet given SIGNOFF PASS. The merge-rule revision ends SIGNOFF OPEN in F2 with
+27 checks passed (one more, `frozen`, than the base) and only `power` and `ir` open, and both pass
+on E8's database in run D2. It adds 400 counted cells (the limit), keeps the loop at +105.4 ps
+routed and has no pin over the slew limit (record *Runs E7 and E8: scan splice and slew of the
+merge-rule ECO*). The views of both revisions were built from R8 and E8 (see *Integration notes*).
 
 ![Floorplan of run R8](doc/images/floorplan.png)
 
@@ -140,13 +143,12 @@ Open:
 - The release run is not one uninterrupted `make signoff`: a full run of both revisions took about
   seven and a half hours here (R8's base part five hours 20 minutes, E8's ECO part about two hours),
   so it was split by session stops and completed by F2 in the same build folder. `make signoff` now
-  runs the base revision's sign-off run beside the ECO stages up to the ECO route, the base checks
-  beside the ECO route and the ECO checks beside the ECO sign-off run, and the routed repair routes
-  only when a cell changes more than its flavour.
-  An incremental route of only the changed nets was tried on R8's routed database and was slower
-  than the full route and left 884 violations (record *Trials T1 and T2: a routed repair that
-  routes only what it changes*). No run of the new `make signoff` has been timed from an empty
-  folder.
+  runs the base sign-off run beside the ECO stages up to the ECO route, the base checks beside the
+  ECO route and the ECO checks beside the ECO sign-off run, and the routed repair routes only when
+  a cell changes more than its flavour. An incremental route of only the changed nets was tried on
+  R8's routed database and was slower than the full route and left 884 violations (record *Trials
+  T1 to T3: a routed repair that routes only what it changes, and sign-off beside the ECO*). No run
+  of the new `make signoff` has been timed from an empty folder.
 - Setup margin: the full reroute after the routed repair took 28 ps of the 35 ps kept in hand in R8
   (+35.0 ps before it, +7.2 ps at sign-off), and 30 to 50 ps in R6's two passes, so the margin is
   thin. Flavour swaps alone reach +28.0 ps on R8's routed database with no route (trial T2), but the

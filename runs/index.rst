@@ -40,6 +40,8 @@ D1   1775ca7+     power and ir of R8        n/a       n/a         n/a    n/a    
 D2   1775ca7+     power and ir of E8        n/a       n/a         n/a    n/a       n/a  n/a              n/a
 T1   4fd75d3+     routed repair, stopped    n/a       n/a         n/a    n/a       n/a  n/a              n/a
 T2   4fd75d3+     routed repair on R8       +27.6     n/a         +4.5   n/a       884  n/a              n/a
+F3   b6e0a5a      sign-off of R8, PASS      +7.2      0           +3.4   0         0    60,955 (synth)   9,638
+E9   4fd75d3+     ECO of R8, sign-off PASS  +7.2      0           +3.4   0         0    399 counted      9,671
 ===  ===========  ========================  ========  ==========  =====  ========  ===  ===============  =============
 
 (*) S1 and P0 ran on the RTL of the first integration while it was still being edited, so their
@@ -76,6 +78,8 @@ F2 reran both sign-off configurations and the checks at 1775ca7 on R8's and E8's
 rebuilt nothing; its row gives the base revision, and its merge-rule figures equal E8's.
 D1 and D2 ran ``signoff run --only power,ir`` at commit 1775ca7 with the limits corrected after
 release 1.1 (no ``macro_mw`` entry for the beam lists and the codebook) on R8's and E8's databases.
+F3 is a recorded sign-off run at b6e0a5a on R8's final database. E9 rebuilt the merge-rule revision
+on it with the ECO scripts of 8e840b0, and its figures are its recorded sign-off run's.
 T1 and T2 reran the routed repair on R8's routed database with an incremental route of the changed
 nets (T2 with flavour swaps first); T2's figures are its own extraction, and its DRC column is the
 router's count of violations left.
@@ -113,3 +117,4 @@ Records:
 - *Run F2: release sign-off with the merge-rule revision of run E8*
 - *Runs D1 and D2: power and static drop on the corrected limits*
 - *Trials T1 to T3: a routed repair that routes only what it changes, and sign-off beside the ECO*
+- *Runs F3 and E9: the first SIGNOFF PASS, on R8's database with the corrected limits*

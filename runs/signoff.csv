@@ -10,6 +10,7 @@ prach_engine,exceptions,17
 prach_engine,hold_slack_ns,0.003404
 prach_engine,max_delays_ns,1
 prach_engine,period_ns,1
+prach_engine,power_mw,84.9456
 prach_engine,profile_cycles_x_lanes,256
 prach_engine,setup_slack_ns,0.007161
 prach_engine,synth_cells,60955
@@ -26,8 +27,9 @@ prach_engine_eco,exceptions,17
 prach_engine_eco,hold_slack_ns,0.003396
 prach_engine_eco,max_delays_ns,1
 prach_engine_eco,period_ns,1
+prach_engine_eco,power_mw,84.955
 prach_engine_eco,profile_cycles_x_lanes,256
 prach_engine_eco,setup_slack_ns,0.007154
 prach_engine_eco,synth_cells,61321
 prach_engine_eco,timed_endpoints,45537
-prach_engine_eco,wire_length_um,478804
+prach_engine_eco,wire_length_um,478807

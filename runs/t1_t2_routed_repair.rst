@@ -101,7 +101,7 @@ Trial T3: the base sign-off run beside the ECO stages
 -----------------------------------------------------
 
 T3 tried the other half of a shorter ``make signoff`` on R8's final database, in the clone of runs R8,
-E8 and F2 with this session's sources up to commit d28af7e's parent and the corrected limits: the
+E8 and F2 with the sources of commit 8e840b0 and the corrected limits: the
 base revision's sign-off run at four threads (``signoff run signoff/prach_engine.toml -j 4``, not
 recorded) and then ``make checks`` at four threads, side by side with ``make eco`` at ten threads,
 which rebuilt the merge-rule revision from its synthesis on, because the ECO stage's scripts and the
@@ -123,4 +123,4 @@ with setup +7.2 ps and hold +3.4 ps as in F2. It failed only ``record``::
           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): power_mw
 
 because it ran without ``--record``, so the new figure ``power_mw`` was never written to
-``runs/signoff.csv``. A recorded run was not made in this session.
+``runs/signoff.csv``. The recorded run is F3.

@@ -7,18 +7,21 @@ successive PRACH occasions. Detections go out on a 128-bit AXI4-Stream and next-
 a 64-bit valid/ready port in the 312.5 MHz beam-control clock domain. The block is built flat in ASAP7
 at 1.0 GHz, with 21 fakeram macros, and is placed twice in the SoC (one engine per antenna panel).
 
-**Status: release 1.1, not signed off.** Release 1.1 is the commit that adds the record of run F2
-(tag `release-1.1`). F2 is a `make signoff THREADS=10` at commit 1775ca7, in the build folder where
-run R8 built the base revision from empty (commit e01cb7b) and run E8 built the merge-rule revision
-on R8's final database (`make eco-signoff`, commit 39a8800). F2 rebuilt nothing, because every
-content stamp matched, and ran both sign-off configurations and the project's checks on both
-revisions (record *Run F2: release sign-off with the merge-rule revision of run E8*). Release 1.0
-(tag `release-1.0`, run F1) had the same base revision and the merge-rule revision of run E6, which
-missed the slew limit. Runs D1 and D2 then measured power and static drop on the same two databases
-with the corrected limits (record *Runs D1 and D2: power and static drop on the corrected limits*).
+**Status: release 1.1; both revisions now give SIGNOFF PASS on R8's databases, but release 1.2 is
+not declared.** Run F3 (record *Runs F3 and E9: the first SIGNOFF PASS, on R8's database with the
+corrected limits*) is a recorded sign-off run at commit b6e0a5a on run R8's final database, and it
+ends `SIGNOFF PASS prach_engine: 28 passed`. The merge-rule revision, rebuilt on the same database as
+run E9 with the current ECO scripts (all but the wait of commit d28af7e), ends `SIGNOFF PASS prach_engine_eco: 29 passed` (399 counted
+cells against 400, loop +105.4 ps routed). Neither database comes from a `make signoff` of this
+session's flow from an empty folder, which release 1.2 asks for and which has not been run. Release
+1.1 is the commit that adds the record of run F2 (tag `release-1.1`). F2 is a `make signoff
+THREADS=10` at commit 1775ca7, in the build folder where run R8 built the base revision from empty
+(commit e01cb7b) and run E8 built the merge-rule revision on R8's final database. Runs D1 and D2
+then measured power and static drop on the same two databases with the corrected limits (record
+*Runs D1 and D2: power and static drop on the corrected limits*).
 
-In F2 the base revision ends SIGNOFF OPEN with 26 checks passed and none failed. It meets setup and hold
-at every corner and mode, the slew, clock slew and port-register limits, and passes DRC, LVS,
+In F2 the base revision ends SIGNOFF OPEN with 26 checks passed and none failed. It meets setup and
+hold at every corner and mode, the slew, clock slew and port-register limits, and passes DRC, LVS,
 routing, equivalence, gate-level simulation, crossings, coverage and mutants. F2 left `power` and
 `ir` open, because the limits of that time gave `macro_mw` 0.0 for two macros and the command takes
 only figures above zero there. On the corrected limits both checks pass on R8's database in run D1
@@ -26,11 +29,11 @@ only figures above zero there. On the corrected limits both checks pass on R8's 
 configuration has passed on R8, but in two runs. Trial T3 then ran the whole configuration once on
 R8's database with the corrected limits: 28 checks passed, `power` and `ir` among them, and only
 `record` failed, because that run was not recorded and `power_mw` is not yet in `runs/signoff.csv`.
-So no sign-off run has yet given SIGNOFF PASS. The merge-rule revision ends SIGNOFF OPEN in F2 with
-27 checks passed (one more, `frozen`, than the base) and only `power` and `ir` open, and both pass
-on E8's database in run D2. It adds 400 counted cells (the limit), keeps the loop at +105.4 ps
-routed and has no pin over the slew limit (record *Runs E7 and E8: scan splice and slew of the
-merge-rule ECO*). The views of both revisions were built from R8 and E8 (see *Integration notes*).
+Run F3, recorded, then gave SIGNOFF PASS. The merge-rule revision ends SIGNOFF OPEN in F2 with 27
+checks passed (one more, `frozen`, than the base) and only `power` and `ir` open, and both pass on
+E8's database in run D2. It adds 400 counted cells (the limit), keeps the loop at +105.4 ps routed
+and has no pin over the slew limit (record *Runs E7 and E8: scan splice and slew of the merge-rule
+ECO*). The views of both revisions were built from R8 and E8 (see *Integration notes*).
 
 ![Floorplan of run R8](doc/images/floorplan.png)
 
@@ -131,8 +134,9 @@ merge-rule ECO*, *Run F2: release sign-off with the merge-rule revision of run E
 
 Open:
 
-- SIGNOFF PASS from one run: no sign-off run of either revision has yet passed every check at once.
-  Up to F2 the limits gave `macro_mw` 0.0 for `fakeregfile_64x64` and `fakeram7_64x28`, which the
+- SIGNOFF PASS from the release run: F3 and E9's sign-off run pass every check, but on databases
+  built before the current routed repair and `make signoff` order, not from one `make signoff` from an empty folder. Up to
+  F2 the limits gave `macro_mw` 0.0 for `fakeregfile_64x64` and `fakeram7_64x28`, which the
   command refuses (it takes only figures above zero), so `power` and `ir` stopped in every run from
   R4 to F2. Those rows of `signoff/pending` called that a fault of the command, which it was not.
 - The merge-rule revision's count has no margin (400 of 400 in E6 and E8). In E8 the route took

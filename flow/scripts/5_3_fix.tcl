@@ -71,8 +71,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # Setup by flavour swaps first, which keep every wire as routed. Sizing
   # follows only where they leave setup missed, since a resized cell's nets
   # are routed again. The buffering and cloning moves stop on nets whose
-  # routes the database does not hold as global routes (RSZ-0074). Then hold
-  # at SS and FF in the functional mode and in the shift mode.
+  # routes the database does not hold as global routes (RSZ-0074).
   global_route -start_incremental
   repair_timing -setup -setup_margin $routed_setup_margin_ps -sequence vt_swap -skip_last_gasp -repair_tns 100
   set swapped_setup [lindex [routed_slacks] 0]
@@ -80,10 +79,21 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   if {$swapped_setup < 0.0} {
     repair_timing -setup -setup_margin $routed_setup_margin_ps -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100
   }
-  repair_timing -hold -hold_margin $routed_hold_margin_ps
-  read_sdc $::env(SDC_SHIFT)
-  repair_timing -hold -hold_margin $routed_hold_margin_ps
-  read_sdc $::env(SDC_FUNC)
+
+  # Hold at SS and FF in the functional and the shift mode, by slower
+  # flavours first, which need no route either. Buffers follow only where a
+  # pin still misses hold, with the margin for the route that they bring. A
+  # pin left between zero and the margin by flavours alone keeps its slack,
+  # since its wires and their extraction stay as they are: R8's routed
+  # extraction here read +3.40 ps of hold, and sign-off read +3.4 ps.
+  repair_hold_by_flavour $routed_hold_margin_ps $routed_hold_setup_floor_ps
+  foreach mode {func shift} {
+    hold_sdc $mode
+    if {[sta::worst_slack_cmd min] < 0.0} {
+      repair_timing -hold -hold_margin $routed_hold_margin_ps
+    }
+  }
+  hold_sdc func
   reserve_loop_margin
 
   # Only new and resized cells move
@@ -170,8 +180,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
 
   # Extraction of the result
-  write_stage 5_3_fix_route_$round
-  read_extracted $build_dir/5_3_fix_route_$round.odb $build_dir/5_3_fix_route_$round.spef
+  #
+  # With no wire routed again, the extraction read before the round still
+  # holds, and the flavour swaps are timed on it already.
+  if {$destroyed > 0} {
+    write_stage 5_3_fix_route_$round
+    read_extracted $build_dir/5_3_fix_route_$round.odb $build_dir/5_3_fix_route_$round.spef
+  }
   lassign [routed_slacks] setup hold shift_hold
   puts [format "Round %d, routed again: setup %.1f ps, hold %.1f ps, shift-mode hold %.1f ps (loop at +100 ps)" \
     $round $setup $hold $shift_hold]

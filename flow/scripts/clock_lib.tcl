@@ -15,6 +15,9 @@ set route_hold_margin_ps 15
 # 10 ps more for the spread between runs.
 set routed_setup_margin_ps 35
 set routed_hold_margin_ps 5
+# A hold repair by slower flavours keeps this much setup slack at each cell
+# that it swaps. No wire changes, so the extraction stays exact.
+set routed_hold_setup_floor_ps 10
 set clock_gate_master ICGx4_ASAP7_75t_R
 set clock_gate_fanout 16
 set clock_gate_diameter_um 20.0

@@ -74,3 +74,142 @@ proc flavour_base {master} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
   return $base
 }
+
+# Hold repair by threshold flavour
+#
+# A cell on a path that misses hold takes the next slower flavour (SL to L,
+# L to R), which keeps its footprint, pins and wires, so the repair needs no
+# route and the extraction stays valid. Only endpoints that miss hold are
+# repaired, each up to margin_ps; an endpoint between zero and the margin is
+# left as it is, since its wires and their extraction do not change. A swap
+# stands only if every output of the cell keeps setup_floor_ps of setup slack
+# in the functional mode; cells nearer the endpoint are tried first. Clock
+# tree cells and macros are left. Returns the number of cells swapped.
+proc flavour_slower {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt] || $vt eq "R"} {
+    return ""
+  }
+  return $base[dict get {SL L L R} $vt]
+}
+
+proc hold_sdc {mode} {
+  read_sdc [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
+  set_propagated_clock [all_clocks]
+}
+
+# Worst hold slack in ps of a pin over both corners in the SDC read last
+proc pin_hold_slack_ps {pin} {
+  set worst 1e9
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -to $pin -path_delay min -corner $corner]
+    if {[llength $paths] > 0} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  return $worst
+}
+
+# Worst setup slack in ps through the outputs of an instance (an STA cell)
+proc inst_setup_slack_ps {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+proc repair_hold_by_flavour {margin_ps setup_floor_ps} {
+  set db [ord::get_db]
+  set clock_cells [dict create]
+  foreach cell [clock_tree_cells] {
+    dict set clock_cells [$cell getName] 1
+  }
+  set swaps 0
+  foreach mode {func shift} {
+    hold_sdc $mode
+    if {$mode eq "func"} {
+      reserve_loop_margin
+    }
+    set endpoints {}
+    foreach corner {slow fast} {
+      foreach path [find_timing_paths -path_delay min -corner $corner -sort_by_slack \
+                      -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+      }
+    }
+    set endpoints [lsort -unique $endpoints]
+    set fixed 0
+    foreach name $endpoints {
+      set pin [get_pins $name]
+      set slack [pin_hold_slack_ps $pin]
+      if {$slack >= $margin_ps} {
+        incr fixed
+        continue
+      }
+      # Cells of the worst path, endpoint first. A path object lives only
+      # until the next path search (OpenSTA stopped with signal 11 on one
+      # kept across two), so the worst corner is found first.
+      set worst_corner ""
+      set worst 1e9
+      foreach corner {slow fast} {
+        set paths [find_timing_paths -to $pin -path_delay min -corner $corner]
+        if {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] < $worst} {
+          set worst [get_property [lindex $paths 0] slack]
+          set worst_corner $corner
+        }
+      }
+      set cells {}
+      foreach point [get_property [lindex [find_timing_paths -to $pin -path_delay min -corner $worst_corner] 0] points] {
+        set point_pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $point_pin]
+        if {$cell ne "" && [get_property $point_pin direction] eq "output"} {
+          set inst [sta::sta_to_db_inst $cell]
+          if {![dict exists $clock_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            set cells [linsert $cells 0 [list $cell $inst]]
+          }
+        }
+      }
+      foreach cell_inst $cells {
+        lassign $cell_inst cell inst
+        while {$slack < $margin_ps} {
+          set old [[$inst getMaster] getName]
+          set new [flavour_slower $old]
+          if {$new eq ""} {
+            break
+          }
+          $inst swapMaster [$db findMaster $new]
+          if {$mode ne "func"} {
+            hold_sdc func
+            reserve_loop_margin
+          }
+          set setup [inst_setup_slack_ps $cell]
+          if {$mode ne "func"} {
+            hold_sdc $mode
+          }
+          if {$setup < $setup_floor_ps} {
+            $inst swapMaster [$db findMaster $old]
+            break
+          }
+          incr swaps
+          set slack [pin_hold_slack_ps $pin]
+        }
+        if {$slack >= $margin_ps} {
+          break
+        }
+      }
+      if {$slack >= $margin_ps} {
+        incr fixed
+      } else {
+        puts [format "Hold by flavour: %s (%s) still at %.1f ps" $name $mode $slack]
+      }
+    }
+    puts "Hold by flavour, $mode mode: [llength $endpoints] endpoints under 0 ps, $fixed brought to $margin_ps ps"
+  }
+  hold_sdc func
+  reserve_loop_margin
+  puts "Hold by flavour: $swaps swaps"
+  return $swaps
+}

@@ -33,6 +33,13 @@ proc routed_slacks {} {
   return [lmap slack $slacks {expr {$slack * 1e12}}]
 }
 
+# Time for the hold repair by flavour, after which the endpoints left get
+# buffers. R8's routed database had 30 endpoints under zero; a trial on run
+# R9's clock tree database with 6 ps more hold uncertainty (1,238 endpoints)
+# took about 40 s for each macro clock buffer swap and reached 45 endpoints
+# in 15 minutes.
+set routed_hold_flavour_seconds 1200
+
 set ::clock_tree_built 1
 load_stage 5_route.odb {slow fast}
 set_propagated_clock [all_clocks]
@@ -86,7 +93,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # pin left between zero and the margin by flavours alone keeps its slack,
   # since its wires and their extraction stay as they are: R8's routed
   # extraction here read +3.40 ps of hold, and sign-off read +3.4 ps.
-  repair_hold_by_flavour $routed_hold_margin_ps $routed_hold_setup_floor_ps
+  repair_hold_by_flavour $routed_hold_margin_ps $routed_hold_setup_floor_ps $routed_hold_flavour_seconds
   foreach mode {func shift} {
     hold_sdc $mode
     if {[sta::worst_slack_cmd min] < 0.0} {

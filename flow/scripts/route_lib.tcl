@@ -79,12 +79,17 @@ proc flavour_base {master} {
 #
 # A cell on a path that misses hold takes the next slower flavour (SL to L,
 # L to R), which keeps its footprint, pins and wires, so the repair needs no
-# route and the extraction stays valid. Only endpoints that miss hold are
-# repaired, each up to margin_ps; an endpoint between zero and the margin is
-# left as it is, since its wires and their extraction do not change. A swap
-# stands only if every output of the cell keeps setup_floor_ps of setup slack
-# in the functional mode; cells nearer the endpoint are tried first. Clock
-# tree cells and macros are left. Returns the number of cells swapped.
+# route and the extraction stays valid. At a macro input, the buffer that
+# clocks that macro alone first takes a faster flavour (R to L to SL), which
+# moves the capture edge earlier, if the macro keeps setup_floor_ps of setup
+# slack at every pin and margin_ps of hold at its outputs. Only endpoints that
+# miss hold are repaired, each up to margin_ps; an endpoint between zero and
+# the margin is left as it is, since its wires and their extraction do not
+# change. A data path swap stands only if every output of the cell keeps
+# setup_floor_ps of setup slack in the functional mode; cells nearer the
+# endpoint are tried first, and other clock tree cells and macros are left.
+# Endpoints not reached within max_seconds are left to the buffers that
+# follow. Returns the number of cells swapped.
 proc flavour_slower {master} {
   if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt] || $vt eq "R"} {
     return ""
@@ -121,13 +126,76 @@ proc inst_setup_slack_ps {cell} {
   return $worst
 }
 
-proc repair_hold_by_flavour {margin_ps setup_floor_ps} {
+proc flavour_faster {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt] || $vt eq "SL"} {
+    return ""
+  }
+  return $base[dict get {R L L SL} $vt]
+}
+
+# The clock tree buffer that drives a macro's clock pin and nothing else, or
+# an empty string
+proc macro_clock_buffer {inst clock_cells} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set driver [$other getInst]
+      if {[$other isOutputSignal] && [dict exists $clock_cells [$driver getName]]
+          && [regexp {^BUF} [[$driver getMaster] getName]]} {
+        return $driver
+      }
+    }
+  }
+  return ""
+}
+
+# Whether a macro (an STA cell) keeps setup_floor_ps of setup slack at every
+# pin in the functional mode with the loop's reserve, and margin_ps of hold
+# slack at every output in both modes; the SDC of mode is read again after.
+proc macro_clock_swap_ok {cell mode margin_ps setup_floor_ps} {
+  set ok 1
+  set other [expr {$mode eq "func" ? "shift" : "func"}]
+  foreach check_mode [list $mode $other] {
+    if {$check_mode ne $mode} {
+      hold_sdc $check_mode
+      if {$check_mode eq "func"} {
+        reserve_loop_margin
+      }
+    }
+    foreach pin [get_pins -of_objects $cell] {
+      if {$check_mode eq "func"} {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $setup_floor_ps} {
+          set ok 0
+        }
+      }
+      if {[get_property $pin direction] eq "output"} {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && $slack < $margin_ps} {
+          set ok 0
+        }
+      }
+    }
+  }
+  hold_sdc $mode
+  if {$mode eq "func"} {
+    reserve_loop_margin
+  }
+  return $ok
+}
+
+proc repair_hold_by_flavour {margin_ps setup_floor_ps max_seconds} {
+  set deadline [expr {[clock seconds] + $max_seconds}]
   set db [ord::get_db]
   set clock_cells [dict create]
   foreach cell [clock_tree_cells] {
     dict set clock_cells [$cell getName] 1
   }
   set swaps 0
+  set clock_swaps 0
   foreach mode {func shift} {
     hold_sdc $mode
     if {$mode eq "func"} {
@@ -142,13 +210,48 @@ proc repair_hold_by_flavour {margin_ps setup_floor_ps} {
     }
     set endpoints [lsort -unique $endpoints]
     set fixed 0
+    set left 0
     foreach name $endpoints {
+      if {[clock seconds] > $deadline} {
+        incr left
+        continue
+      }
       set pin [get_pins $name]
       set slack [pin_hold_slack_ps $pin]
       if {$slack >= $margin_ps} {
         incr fixed
         continue
       }
+      # A macro input: the buffer that clocks that macro alone takes a
+      # faster flavour first, which moves the capture edge earlier for every
+      # input of the macro. Probe H1a found the routed hold misses at bank
+      # inputs to come mostly from a later clock at the macro than the
+      # global-route estimate gave, on data paths whose cells are all R.
+      set end_cell [get_cells -of_objects $pin]
+      set end_inst [sta::sta_to_db_inst $end_cell]
+      if {[[$end_inst getMaster] isBlock]} {
+        set buffer [macro_clock_buffer $end_inst $clock_cells]
+        while {$buffer ne "" && $slack < $margin_ps} {
+          set old [[$buffer getMaster] getName]
+          set new [flavour_faster $old]
+          if {$new eq ""} {
+            break
+          }
+          $buffer swapMaster [$db findMaster $new]
+          if {![macro_clock_swap_ok $end_cell $mode $margin_ps $setup_floor_ps]} {
+            $buffer swapMaster [$db findMaster $old]
+            break
+          }
+          puts "Hold by flavour: [$buffer getName] $old -> $new for [$end_inst getName]"
+          incr clock_swaps
+          set slack [pin_hold_slack_ps $pin]
+        }
+        if {$slack >= $margin_ps} {
+          incr fixed
+          continue
+        }
+      }
+
       # Cells of the worst path, endpoint first. A path object lives only
       # until the next path search (OpenSTA stopped with signal 11 on one
       # kept across two), so the worst corner is found first.
@@ -206,10 +309,10 @@ proc repair_hold_by_flavour {margin_ps setup_floor_ps} {
         puts [format "Hold by flavour: %s (%s) still at %.1f ps" $name $mode $slack]
       }
     }
-    puts "Hold by flavour, $mode mode: [llength $endpoints] endpoints under 0 ps, $fixed brought to $margin_ps ps"
+    puts "Hold by flavour, $mode mode: [llength $endpoints] endpoints under 0 ps, $fixed brought to $margin_ps ps, $left left at the time limit of $max_seconds s"
   }
   hold_sdc func
   reserve_loop_margin
-  puts "Hold by flavour: $swaps swaps"
-  return $swaps
+  puts "Hold by flavour: $swaps data path swaps, $clock_swaps macro clock buffer swaps"
+  return [expr {$swaps + $clock_swaps}]
 }

@@ -87,7 +87,8 @@ proc flavour_base {master} {
 # the margin is left as it is, since its wires and their extraction do not
 # change. A data path swap stands only if every output of the cell keeps
 # setup_floor_ps of setup slack in the functional mode; cells nearer the
-# endpoint are tried first, and other clock tree cells and macros are left.
+# endpoint are tried first, and other clock tree cells, macros and cells
+# marked dont_touch are left.
 # Endpoints not reached within max_seconds are left to the buffers that
 # follow. Returns the number of cells swapped.
 proc flavour_slower {master} {
@@ -131,6 +132,15 @@ proc flavour_faster {master} {
     return ""
   }
   return $base[dict get {R L L SL} $vt]
+}
+
+# Swaps the master of an instance that may be marked dont_touch, as the
+# routed repair marks the clock tree (hold_clock_tree), and keeps the mark
+proc swap_flavour {inst master} {
+  set dont_touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch $dont_touch
 }
 
 # The clock tree buffer that drives a macro's clock pin and nothing else, or
@@ -237,9 +247,9 @@ proc repair_hold_by_flavour {margin_ps setup_floor_ps max_seconds} {
           if {$new eq ""} {
             break
           }
-          $buffer swapMaster [$db findMaster $new]
+          swap_flavour $buffer $new
           if {![macro_clock_swap_ok $end_cell $mode $margin_ps $setup_floor_ps]} {
-            $buffer swapMaster [$db findMaster $old]
+            swap_flavour $buffer $old
             break
           }
           puts "Hold by flavour: [$buffer getName] $old -> $new for [$end_inst getName]"
@@ -270,7 +280,8 @@ proc repair_hold_by_flavour {margin_ps setup_floor_ps max_seconds} {
         set cell [get_cells -quiet -of_objects $point_pin]
         if {$cell ne "" && [get_property $point_pin direction] eq "output"} {
           set inst [sta::sta_to_db_inst $cell]
-          if {![dict exists $clock_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
+          if {![dict exists $clock_cells [$inst getName]] && ![[$inst getMaster] isBlock]
+              && ![$inst isDoNotTouch]} {
             set cells [linsert $cells 0 [list $cell $inst]]
           }
         }

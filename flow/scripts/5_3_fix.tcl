@@ -49,6 +49,18 @@ set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_
 # reserve is cut to keep the loop's goal at R4's +125 ps.
 set loop_margin_ps [expr {125.0 - $routed_setup_margin_ps}]
 set block [ord::get_db_block]
+
+# Signal nets without wires (nets joined by abutment or with one pin)
+proc unwired_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+set unwired_routed [unwired_nets]
 read_extracted $build_dir/5_route.odb $build_dir/5_route.spef
 reserve_loop_margin
 puts "Routed, before repair:"
@@ -75,33 +87,53 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   # Repair
   #
-  # Setup by flavour swaps first, which keep every wire as routed. Sizing
-  # follows only where they leave setup missed, since a resized cell's nets
-  # are routed again. The buffering and cloning moves stop on nets whose
-  # routes the database does not hold as global routes (RSZ-0074).
-  global_route -start_incremental
+  # Flavour swaps first, for setup and then for hold, which keep every wire
+  # as routed. They run outside an incremental global route, since its end
+  # (global_route -end_incremental) destroys the detailed wires of every net
+  # on a cell changed inside it, swaps included: run R9's first routed
+  # repair swapped 594 cells inside one and left 1,461 nets without wires,
+  # which its sign-off run found open. Hold by flavour is described in
+  # route_lib.tcl. A pin left between zero and the margin by flavours alone
+  # keeps its slack, since its wires and their extraction stay as they are:
+  # R8's routed extraction here read +3.40 ps of hold, and sign-off read
+  # +3.4 ps.
   repair_timing -setup -setup_margin $routed_setup_margin_ps -sequence vt_swap -skip_last_gasp -repair_tns 100
   set swapped_setup [lindex [routed_slacks] 0]
   puts [format "Round %d, flavour swaps: setup %.1f ps (loop at +100 ps)" $round $swapped_setup]
-  if {$swapped_setup < 0.0} {
-    repair_timing -setup -setup_margin $routed_setup_margin_ps -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100
-  }
-
-  # Hold at SS and FF in the functional and the shift mode, by slower
-  # flavours first, which need no route either. Buffers follow only where a
-  # pin still misses hold, with the margin for the route that they bring. A
-  # pin left between zero and the margin by flavours alone keeps its slack,
-  # since its wires and their extraction stay as they are: R8's routed
-  # extraction here read +3.40 ps of hold, and sign-off read +3.4 ps.
   repair_hold_by_flavour $routed_hold_margin_ps $routed_hold_setup_floor_ps $routed_hold_flavour_seconds
+  set hold_missed 0
   foreach mode {func shift} {
     hold_sdc $mode
     if {[sta::worst_slack_cmd min] < 0.0} {
-      repair_timing -hold -hold_margin $routed_hold_margin_ps
+      set hold_missed 1
     }
   }
   hold_sdc func
   reserve_loop_margin
+
+  # Sizing where the swaps leave setup missed, and hold buffers where a pin
+  # still misses hold, with the margin for the route that they bring. Their
+  # nets are routed again. The buffering and cloning moves stop on nets
+  # whose routes the database does not hold as global routes (RSZ-0074),
+  # hence the incremental global route around them.
+  set incremental [expr {$swapped_setup < 0.0 || $hold_missed}]
+  if {$incremental} {
+    global_route -start_incremental
+    if {$swapped_setup < 0.0} {
+      repair_timing -setup -setup_margin $routed_setup_margin_ps -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100
+    }
+    foreach mode {func shift} {
+      hold_sdc $mode
+      if {$mode eq "func"} {
+        reserve_loop_margin
+      }
+      if {[sta::worst_slack_cmd min] < 0.0} {
+        repair_timing -hold -hold_margin $routed_hold_margin_ps
+      }
+    }
+    hold_sdc func
+    reserve_loop_margin
+  }
 
   # Only new and resized cells move
   #
@@ -181,9 +213,18 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   puts "Round $round: cells new, resized or moved: $changed; flavour swaps in place: $swapped; nets on changed cells: [llength $touched]; nets routed again: $destroyed"
   global_connect
-  global_route -end_incremental -congestion_report_file $report_dir/5_3_fix_congestion_$round.rpt
+  if {$incremental} {
+    global_route -end_incremental -congestion_report_file $report_dir/5_3_fix_congestion_$round.rpt
+  }
   if {$destroyed > 0} {
     route_unrouted_nets $report_dir/5_3_fix_drc.rpt $build_dir/5_3_fix_drt.log "Round $round"
+  }
+
+  # No signal net may have fewer wires than the routed database had
+  set unwired [unwired_nets]
+  puts "Round $round: signal nets without wires: $unwired (routed database: $unwired_routed)"
+  if {$unwired > $unwired_routed} {
+    error "Round $round left [expr {$unwired - $unwired_routed}] more signal nets without wires than the routed database"
   }
 
   # Extraction of the result
@@ -195,7 +236,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     read_extracted $build_dir/5_3_fix_route_$round.odb $build_dir/5_3_fix_route_$round.spef
   }
   lassign [routed_slacks] setup hold shift_hold
-  puts [format "Round %d, routed again: setup %.1f ps, hold %.1f ps, shift-mode hold %.1f ps (loop at +100 ps)" \
+  puts [format "Round %d, at its end: setup %.1f ps, hold %.1f ps, shift-mode hold %.1f ps (loop at +100 ps)" \
     $round $setup $hold $shift_hold]
   report_worst_slack -max
   report_worst_slack -min

@@ -75,6 +75,7 @@ reserve_loop_margin
 # cells again and extracts the result. A second round follows while setup or
 # hold misses there.
 hold_clock_tree 1
+set incremental 0
 set max_rounds 2
 for {set round 1} {$round <= $max_rounds} {incr round} {
 
@@ -88,52 +89,45 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # Repair
   #
   # Flavour swaps first, for setup and then for hold, which keep every wire
-  # as routed. They run outside an incremental global route, since its end
+  # as routed. Sizing follows only where they leave setup missed, and hold
+  # buffers only where a pin still misses hold, with the margin for the route
+  # that they bring; their nets are routed again. The buffering and cloning
+  # moves stop on nets whose routes the database does not hold as global
+  # routes (RSZ-0074), hence the incremental global route. Its end
   # (global_route -end_incremental) destroys the detailed wires of every net
   # on a cell changed inside it, swaps included: run R9's first routed
-  # repair swapped 594 cells inside one and left 1,461 nets without wires,
-  # which its sign-off run found open. Hold by flavour is described in
-  # route_lib.tcl. A pin left between zero and the margin by flavours alone
-  # keeps its slack, since its wires and their extraction stay as they are:
-  # R8's routed extraction here read +3.40 ps of hold, and sign-off read
-  # +3.4 ps.
+  # repair swapped 594 cells and left 1,461 nets without wires, which its
+  # sign-off run found open. So it ends only when a cell changes more than
+  # its flavour, and then every signal net is routed again below. Swaps
+  # outside it are no way round: the Resizer's first swap there stopped
+  # with signal 11 in the global router's callback (grt::GlobalRouter::
+  # addDirtyNet), in run R9's second routed repair. Hold by flavour is
+  # described in route_lib.tcl. A pin left between zero and the margin by
+  # flavours alone keeps its slack, since its wires and their extraction
+  # stay as they are: R8's routed extraction here read +3.40 ps of hold, and
+  # sign-off read +3.4 ps.
+  if {!$incremental} {
+    global_route -start_incremental
+    set incremental 1
+  }
   repair_timing -setup -setup_margin $routed_setup_margin_ps -sequence vt_swap -skip_last_gasp -repair_tns 100
   set swapped_setup [lindex [routed_slacks] 0]
   puts [format "Round %d, flavour swaps: setup %.1f ps (loop at +100 ps)" $round $swapped_setup]
+  if {$swapped_setup < 0.0} {
+    repair_timing -setup -setup_margin $routed_setup_margin_ps -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100
+  }
   repair_hold_by_flavour $routed_hold_margin_ps $routed_hold_setup_floor_ps $routed_hold_flavour_seconds
-  set hold_missed 0
   foreach mode {func shift} {
     hold_sdc $mode
+    if {$mode eq "func"} {
+      reserve_loop_margin
+    }
     if {[sta::worst_slack_cmd min] < 0.0} {
-      set hold_missed 1
+      repair_timing -hold -hold_margin $routed_hold_margin_ps
     }
   }
   hold_sdc func
   reserve_loop_margin
-
-  # Sizing where the swaps leave setup missed, and hold buffers where a pin
-  # still misses hold, with the margin for the route that they bring. Their
-  # nets are routed again. The buffering and cloning moves stop on nets
-  # whose routes the database does not hold as global routes (RSZ-0074),
-  # hence the incremental global route around them.
-  set incremental [expr {$swapped_setup < 0.0 || $hold_missed}]
-  if {$incremental} {
-    global_route -start_incremental
-    if {$swapped_setup < 0.0} {
-      repair_timing -setup -setup_margin $routed_setup_margin_ps -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100
-    }
-    foreach mode {func shift} {
-      hold_sdc $mode
-      if {$mode eq "func"} {
-        reserve_loop_margin
-      }
-      if {[sta::worst_slack_cmd min] < 0.0} {
-        repair_timing -hold -hold_margin $routed_hold_margin_ps
-      }
-    }
-    hold_sdc func
-    reserve_loop_margin
-  }
 
   # Only new and resized cells move
   #
@@ -213,8 +207,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   puts "Round $round: cells new, resized or moved: $changed; flavour swaps in place: $swapped; nets on changed cells: [llength $touched]; nets routed again: $destroyed"
   global_connect
-  if {$incremental} {
+  if {$changed > 0} {
     global_route -end_incremental -congestion_report_file $report_dir/5_3_fix_congestion_$round.rpt
+    set incremental 0
   }
   if {$destroyed > 0} {
     route_unrouted_nets $report_dir/5_3_fix_drc.rpt $build_dir/5_3_fix_drt.log "Round $round"

@@ -40,8 +40,13 @@ proc routed_slacks {} {
 # in 15 minutes.
 set routed_hold_flavour_seconds 1200
 
+# Setup swaps are chosen by the Resizer in a session of its own (see the
+# rounds below), which runs this script with ROUTED_SWAP_ODB,
+# ROUTED_SWAP_SPEF and ROUTED_SWAP_LIST set.
+set swap_session [info exists ::env(ROUTED_SWAP_LIST)]
+
 set ::clock_tree_built 1
-load_stage 5_route.odb {slow fast}
+load_stage [expr {$swap_session ? $::env(ROUTED_SWAP_ODB) : "5_route.odb"}] {slow fast}
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$clock_top_layer
 
@@ -49,6 +54,29 @@ set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_
 # reserve is cut to keep the loop's goal at R4's +125 ps.
 set loop_margin_ps [expr {125.0 - $routed_setup_margin_ps}]
 set block [ord::get_db_block]
+
+# The swap session: setup by flavour swaps alone, with the Resizer, and the
+# list of the swapped cells with their new masters
+if {$swap_session} {
+  read_spef -corner slow $::env(ROUTED_SWAP_SPEF)
+  read_spef -corner fast $::env(ROUTED_SWAP_SPEF)
+  reserve_loop_margin
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $routed_setup_margin_ps -sequence vt_swap -skip_last_gasp -repair_tns 100
+  set list [open $::env(ROUTED_SWAP_LIST) w]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] ne $master} {
+      puts $list [list [$inst getName] $master]
+    }
+  }
+  close $list
+  exit
+}
 
 # Signal nets without wires (nets joined by abutment or with one pin)
 proc unwired_nets {} {
@@ -75,7 +103,7 @@ reserve_loop_margin
 # cells again and extracts the result. A second round follows while setup or
 # hold misses there.
 hold_clock_tree 1
-set incremental 0
+set current_spef $build_dir/5_route.spef
 set max_rounds 2
 for {set round 1} {$round <= $max_rounds} {incr round} {
 
@@ -89,45 +117,68 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # Repair
   #
   # Flavour swaps first, for setup and then for hold, which keep every wire
-  # as routed. Sizing follows only where they leave setup missed, and hold
-  # buffers only where a pin still misses hold, with the margin for the route
-  # that they bring; their nets are routed again. The buffering and cloning
-  # moves stop on nets whose routes the database does not hold as global
-  # routes (RSZ-0074), hence the incremental global route. Its end
-  # (global_route -end_incremental) destroys the detailed wires of every net
-  # on a cell changed inside it, swaps included: run R9's first routed
-  # repair swapped 594 cells and left 1,461 nets without wires, which its
-  # sign-off run found open. So it ends only when a cell changes more than
-  # its flavour, and then every signal net is routed again below. Swaps
-  # outside it are no way round: the Resizer's first swap there stopped
-  # with signal 11 in the global router's callback (grt::GlobalRouter::
-  # addDirtyNet), in run R9's second routed repair. Hold by flavour is
-  # described in route_lib.tcl. A pin left between zero and the margin by
-  # flavours alone keeps its slack, since its wires and their extraction
-  # stay as they are: R8's routed extraction here read +3.40 ps of hold, and
-  # sign-off read +3.4 ps.
-  if {!$incremental} {
-    global_route -start_incremental
-    set incremental 1
+  # as routed. The Resizer destroys the detailed wires of every net on a
+  # cell that it swaps on a routed database: run R9's first routed repair
+  # swapped 594 cells and left 1,461 nets without wires, which its sign-off
+  # run found open, and a scratch session on R9's routed database counted
+  # 132 nets without wires before repair_timing -sequence vt_swap and 1,588
+  # after it. An odb swap keeps them. So the Resizer chooses the setup swaps
+  # in a session of its own on this round's database, and this session makes
+  # them by odb, outside an incremental global route, whose end destroys the
+  # wires of nets on changed cells too. Hold by flavour (route_lib.tcl) swaps
+  # by odb as well. A pin left between zero and the margin by flavours alone
+  # keeps its slack, since its wires and their extraction stay as they are:
+  # R8's routed extraction here read +3.40 ps of hold, and sign-off read
+  # +3.4 ps.
+  write_db $build_dir/5_3_fix_swap_$round.odb
+  set swap_list $build_dir/5_3_fix_swap_$round.txt
+  exec env ROUTED_SWAP_ODB=5_3_fix_swap_$round.odb ROUTED_SWAP_SPEF=$current_spef ROUTED_SWAP_LIST=$swap_list \
+    openroad -no_init -exit -threads $::env(THREADS) $::script_dir/5_3_fix.tcl > $build_dir/5_3_fix_swap_$round.log 2>@ stderr
+  set swaps 0
+  set list [open $swap_list]
+  while {[gets $list line] >= 0} {
+    lassign $line name master
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    incr swaps
   }
-  repair_timing -setup -setup_margin $routed_setup_margin_ps -sequence vt_swap -skip_last_gasp -repair_tns 100
+  close $list
+  file delete $build_dir/5_3_fix_swap_$round.odb
   set swapped_setup [lindex [routed_slacks] 0]
-  puts [format "Round %d, flavour swaps: setup %.1f ps (loop at +100 ps)" $round $swapped_setup]
-  if {$swapped_setup < 0.0} {
-    repair_timing -setup -setup_margin $routed_setup_margin_ps -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100
-  }
+  puts [format "Round %d, %d flavour swaps for setup: setup %.1f ps (loop at +100 ps)" $round $swaps $swapped_setup]
   repair_hold_by_flavour $routed_hold_margin_ps $routed_hold_setup_floor_ps $routed_hold_flavour_seconds
+  set hold_missed 0
   foreach mode {func shift} {
     hold_sdc $mode
-    if {$mode eq "func"} {
-      reserve_loop_margin
-    }
     if {[sta::worst_slack_cmd min] < 0.0} {
-      repair_timing -hold -hold_margin $routed_hold_margin_ps
+      set hold_missed 1
     }
   }
   hold_sdc func
   reserve_loop_margin
+
+  # Sizing where the swaps leave setup missed, and hold buffers where a pin
+  # still misses hold, with the margin for the route that they bring. Their
+  # nets, and then every signal net, are routed again below. The buffering
+  # and cloning moves stop on nets whose routes the database does not hold
+  # as global routes (RSZ-0074), hence the incremental global route.
+  set incremental [expr {$swapped_setup < 0.0 || $hold_missed}]
+  if {$incremental} {
+    global_route -start_incremental
+    if {$swapped_setup < 0.0} {
+      repair_timing -setup -setup_margin $routed_setup_margin_ps -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100
+    }
+    foreach mode {func shift} {
+      hold_sdc $mode
+      if {$mode eq "func"} {
+        reserve_loop_margin
+      }
+      if {[sta::worst_slack_cmd min] < 0.0} {
+        repair_timing -hold -hold_margin $routed_hold_margin_ps
+      }
+    }
+    hold_sdc func
+    reserve_loop_margin
+  }
 
   # Only new and resized cells move
   #
@@ -207,9 +258,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   puts "Round $round: cells new, resized or moved: $changed; flavour swaps in place: $swapped; nets on changed cells: [llength $touched]; nets routed again: $destroyed"
   global_connect
-  if {$changed > 0} {
+  if {$incremental} {
     global_route -end_incremental -congestion_report_file $report_dir/5_3_fix_congestion_$round.rpt
-    set incremental 0
   }
   if {$destroyed > 0} {
     route_unrouted_nets $report_dir/5_3_fix_drc.rpt $build_dir/5_3_fix_drt.log "Round $round"
@@ -229,6 +279,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   if {$destroyed > 0} {
     write_stage 5_3_fix_route_$round
     read_extracted $build_dir/5_3_fix_route_$round.odb $build_dir/5_3_fix_route_$round.spef
+    set current_spef $build_dir/5_3_fix_route_$round.spef
   }
   lassign [routed_slacks] setup hold shift_hold
   puts [format "Round %d, at its end: setup %.1f ps, hold %.1f ps, shift-mode hold %.1f ps (loop at +100 ps)" \

@@ -42,6 +42,9 @@ T1   4fd75d3+     routed repair, stopped    n/a       n/a         n/a    n/a    
 T2   4fd75d3+     routed repair on R8       +27.6     n/a         +4.5   n/a       884  n/a              n/a
 F3   b6e0a5a      sign-off of R8, PASS      +7.2      0           +3.4   0         0    60,955 (synth)   9,638
 E9   4fd75d3+     ECO of R8, sign-off PASS  +7.2      0           +3.4   0         0    399 counted      9,671
+H1   3f524af+     probes on R8's databases  n/a       n/a         -3.3   n/a       n/a  n/a              n/a
+G1   3f524af+     detailed route, ended     -11.5     n/a         +6.6   0         n/a  n/a              n/a
+R9   fb4a752 (#)  GDS and sign-off (**)     +25.6     0           +1.5   0         0    60,955 (synth)   9,633
 ===  ===========  ========================  ========  ==========  =====  ========  ===  ===============  =============
 
 (*) S1 and P0 ran on the RTL of the first integration while it was still being edited, so their
@@ -118,3 +121,10 @@ Records:
 - *Runs D1 and D2: power and static drop on the corrected limits*
 - *Trials T1 to T3: a routed repair that routes only what it changes, and sign-off beside the ECO*
 - *Runs F3 and E9: the first SIGNOFF PASS, on R8's database with the corrected limits*
+
+H1 are scratch sessions on R8's routed and global-route databases and on R9's databases; the hold
+figure is R8's routed hold before its repair. G1 is a global-router layer adjustment on R8's stages
+up to the clock tree; its figures are at the end of global routing, and the machine's restart ended
+it in detailed routing. (#) R9 started from an empty build folder at commit 29390b4; its routed
+repair was run again after each of four fixes, the last at fb4a752, and the earlier stages read no
+file that those fixes change (record of run R9).

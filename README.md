@@ -116,8 +116,9 @@ empty build folder with a routed repair that routes nothing*):
   drives a long spliced net, and the chain balance is now checked. The base gate that the ECO loads
   with ten gates goes to SL inside the ECO stage, where the new cells on the loop paths take SL
   first because they do not count against the limit.
-- Hand-off views of both revisions from R8 and E8, every view check passing, and the integration
-  notes from the same runs.
+- Hand-off views of the base revision from R9 (6 minutes 33 seconds at four threads, every view
+  check passing) and of the merge-rule revision from E8, and the integration notes from the same
+  runs.
 - The drop analysis's feed points stay on their M9 straps (seven points of the top `VDD` bump row
   lay beyond the strap ends in R8's configuration).
 - Power and static drop on the corrected limits, both revisions within 2% (runs D1 and D2). The

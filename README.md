@@ -15,8 +15,10 @@ new repair, and `make signoff` was started again after each fix, redoing only th
 what follows it, so it is not the one uninterrupted run that release 1.2 asks for. Its base revision
 ends `SIGNOFF PASS prach_engine: 28 passed`, with setup +25.6 ps and hold +1.5 ps, and the routed
 repair now takes 10 minutes and routes nothing (R8: 107 minutes and a full route). The merge-rule
-revision's figures below are still run F2's on R8's database; see *Closed and open* for R9's ECO
-stages. Run F3 and run E9 (record *Runs F3 and E9: the first SIGNOFF PASS, on R8's database with the
+revision, built on R9 in the same run, also gives SIGNOFF PASS (`prach_engine_eco: 29 passed`), but
+its hypothesis loop reaches only +98.9 ps routed against the specification's +100 ps (E8 on R8:
++105.4 ps), so `make signoff` failed on the project's routed check and the design is not signed off
+in that revision. Run F3 and run E9 (record *Runs F3 and E9: the first SIGNOFF PASS, on R8's database with the
 corrected limits*) gave SIGNOFF PASS for both revisions on R8's databases. Release 1.1 is the commit
 that adds the record of run F2 (tag `release-1.1`).
 
@@ -56,25 +58,24 @@ says otherwise.
 | Scan chains | all shift | 16 chains pass (10,017 scan flops) | scan shift check |
 | Coverage, mutants | 90%; 26 of 30 | pass | sign-off |
 
-The merge-rule revision's figures are run F2's (its recorded sign-off run on
-`build/flow_eco/7_2_eco_hold.odb` of run E8, and the ECO checks of the same `make signoff`). E8's
-own sign-off run gave the same figures and failed only on the pending slew row, which had become
-stale.
+The merge-rule revision's figures are run R9's (its recorded sign-off run on
+`build/flow_eco/7_2_eco_hold.odb`, the ECO on R9's final database, and the ECO checks of the same
+`make signoff`). It gives SIGNOFF PASS, but its routed loop misses the specification's +100 ps.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS | +7.2 ps (SS), +140.4 ps (TT), +195.5 ps (FF); shift mode +239.6 ps (SS) | sign-off |
-| Hold, both modes | none at SS, TT, FF | +26.2 ps (SS), +14.9 ps (TT), +3.4 ps (FF) | sign-off |
-| Hypothesis loop slack, one cycle | +100 ps routed | +105.4 ps (SS, the sign-off run's extraction); +129.8 ps on R8, its base | `scripts/check_routed.tcl` |
+| Core clock, setup | 1.0 GHz at SS | +19.9 ps (SS), +135.4 ps (TT), +192.5 ps (FF); shift mode +232.0 ps (SS) | sign-off |
+| Hold, both modes | none at SS, TT, FF | +14.9 ps (SS), +6.9 ps (TT), +1.5 ps (FF) | sign-off |
+| Hypothesis loop slack, one cycle | +100 ps routed | **missed**, +98.9 ps (SS, the sign-off run's extraction); +126.7 ps on R9, its base; E8 on R8 had +105.4 ps | `scripts/check_routed.tcl` |
 | Cells added or moved | at most 400 | 400 counted with resized cells (320 added, 80 resized, 18 moved; 48 removed) | `scripts/eco_count.tcl` |
 | Macros, grid, clock tree | frozen, exceptions listed | pass (9 of 9) | sign-off, frozen |
-| Grid on every layer, VDD and VSS | frozen | 82,350 special shapes as in R8 (E8's database, checked after F2) | `scripts/check_grid_unchanged.tcl` |
-| Data slew | Liberty limits | pass, worst 297.5 ps at SS and 305.6 ps at FF against 320 ps | sign-off |
-| Clock slew, port registers | 60 ps, 50 ps | 44.1 ps, 41.9 ps | sign-off |
-| Power, static IR drop | 2% per rail | 84.96 mW; 1.356% on VDD, 1.404% on VSS | run D2, sign-off `power` and `ir` |
+| Grid on every layer, VDD and VSS | frozen | 82,350 special shapes as in R9's base | `scripts/check_grid_unchanged.tcl` |
+| Data slew | Liberty limits | pass, worst 297.1 ps at SS and 294.3 ps at FF against 320 ps | sign-off |
+| Clock slew, port registers | 60 ps, 50 ps | 45.0 ps, 42.0 ps | sign-off |
+| Power, static IR drop | 2% per rail | 84.92 mW; 1.356% on VDD, 1.404% on VSS | sign-off `power` and `ir` |
 | Bench with the merge-rule runs, gate-level simulation, equivalence, LVS, DRC | pass | pass (16 of 16 bench runs) | sign-off |
-| Scan chains | balanced within one flop, all shift | 661 to 662 flops on chains 0 to 14 (checked), 16 chains pass | scan shift check |
-| SLVT share | at most 32% | 3.2% (2,268 of 70,389 cells) | routed check |
+| Scan chains | balanced within one flop, all shift | 661 to 662 flops on chains 0 to 14, 16 chains pass | scan shift check |
+| SLVT share | at most 32% | 3.3% (2,299 of 70,370 cells) | routed check |
 
 ## Closed and open
 
@@ -132,15 +133,20 @@ Open:
   `fakeregfile_64x64` and `fakeram7_64x28`, which the command refuses (it takes only figures above
   zero), so `power` and `ir` stopped in every run from R4 to F2. Those rows of `signoff/pending`
   called that a fault of the command, which it was not.
-- The merge-rule revision's count has no margin (400 of 400 in E6 and E8). In E8 the route took
+- The merge-rule revision's loop on R9: +98.9 ps routed, under the +100 ps goal, with the count
+  spent (400 of 400). The ECO stage's own estimate of the loop starts 11.7 ps lower on R9's base
+  than on R8's, for a cause not yet found. It stands in `signoff/pending` as `eco_loop_slack`.
+- The merge-rule revision's count has no margin (400 of 400 in E6, E8 and R9). In E8 the route took
   28 ps more from the loop than the ECO stage's estimate, and the fix stage spent the last three
   cells on loop swaps. The limit in the statement of work is on cells added or moved, and
   `scripts/eco_count.tcl` counts resized cells (flavour swaps included) as well. That stricter count
   was kept.
 - Time: in R9 the base revision took about 1 hour 50 minutes from an empty folder to its sign-off
   verdict at ten threads (stage times in its record), against 5 hours 20 minutes in R8; the routed
-  repair alone went from 107 minutes to 10. The merge-rule stages come on top (about two hours in
-  E8). A whole uninterrupted `make signoff` has not been timed.
+  repair alone went from 107 minutes to 10. From the routed repair to the end of both revisions'
+  sign-off runs and checks took 88 minutes, so an uninterrupted `make signoff` should take about 2
+  hours 48 minutes (aim 5 hours 30), with 32.5 GB of the machine's 47 at its peak. It has not been
+  run uninterrupted.
 - Hold margin: the routed repair no longer routes, so setup keeps +25.6 ps at sign-off (R8: +7.2 ps),
   but hold at FF is +1.5 ps (R8: +3.4 ps), on an input port path (`prof_tuser[14]`) where no cell
   lies to swap. The flow's own extraction gave the same +1.5 ps.

@@ -140,9 +140,14 @@ Power (TT, workload run)                 84.96 mW (run D2)       84.92 mW
 Cells counted                            400                     400
 =======================================  ======================  ======================
 
-The ECO starts from a loop of +119.6 ps at the base's global-route estimate, as in E8, and its own
-repair reached +120.4 ps before the final estimate of the ECO stage gave +100.9 ps. Where those
-20 ps go, and why E8 kept 8 ps more there, was not found in this session. The miss stands in
+The ECO starts from a loop of +119.6 ps at the base's global-route estimate, as in E8. Its repair
+reached +120.4 ps on placement estimates (``7_eco_reverted``), and the same stage's global route of
+every net then gave +100.9 ps (``7_eco``), 19.5 ps less, while the legalisation between them moved
+cells by at most 1.6 um. E8 ended that step at +112.6 ps. So most of the miss comes from the step
+from placement estimates to global-route estimates inside the ECO stage, whose loop repair works
+on the former. Which nets lose the time there, and why more on R9's base than on R8's, was not
+found in this session. A repair of the loop on the global-route estimate, before the ECO route, is
+the next step that this points to. The miss stands in
 ``signoff/pending`` as ``eco_loop_slack`` with its figure and what is known of its cause. Views of
 the merge-rule revision were not built from R9.
 

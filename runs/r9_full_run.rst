@@ -145,9 +145,26 @@ reached +120.4 ps on placement estimates (``7_eco_reverted``), and the same stag
 every net then gave +100.9 ps (``7_eco``), 19.5 ps less, while the legalisation between them moved
 cells by at most 1.6 um. E8 ended that step at +112.6 ps. So most of the miss comes from the step
 from placement estimates to global-route estimates inside the ECO stage, whose loop repair works
-on the former. Which nets lose the time there, and why more on R9's base than on R8's, was not
-found in this session. A repair of the loop on the global-route estimate, before the ECO route, is
-the next step that this points to. The miss stands in
+on the former. A scratch session on R9's ``7_eco.odb`` timed the worst loop path (``took[0]_reg`` to
+``g_entry[11].u_entry.hits[2]_reg/D``, at SS, without the loop's reserve) on both estimates:
+
+=======================================  ====================  ====================
+Part of the path                         Placement estimate    Global-route estimate
+=======================================  ====================  ====================
+Launch clock latency                     558.3 ps              391.6 ps
+Capture clock latency, with CRPR         513.7 ps              351.4 ps
+Data path, clock pin to ``D``            770.5 ps              810.6 ps
+``load_slew17271`` (BUFx16f R, 32        57.1 ps               65.6 ps
+loads, 38 fF)
+``_072518_`` (INVx4 SL, 5 loads)         59.7 ps               72.5 ps
+Slack                                    +125.3 ps             +90.5 ps
+=======================================  ====================  ====================
+
+So the placement estimate reads this path 35 ps better, nearly all of it in the data path's wires
+(the buffer tree on ``took[0]``, whose large nets the global-route estimate gives more resistance),
+and the ECO stage's loop repair, which works on that estimate, stops short. Why this costs more on
+R9's base than on R8's was not found. A repair of the loop on the global-route estimate, before the
+ECO route, is the next step that this points to; ``load_slew17271`` is still R on that path. The miss stands in
 ``signoff/pending`` as ``eco_loop_slack`` with its figure and what is known of its cause. Views of
 the merge-rule revision were not built from R9.
 

@@ -45,6 +45,7 @@ E9   4fd75d3+     ECO of R8, sign-off PASS  +7.2      0           +3.4   0      
 H1   3f524af+     probes on R8's databases  n/a       n/a         -3.3   n/a       n/a  n/a              n/a
 G1   3f524af+     detailed route, ended     -11.5     n/a         +6.6   0         n/a  n/a              n/a
 R9   fb4a752 (#)  GDS and sign-off (**)     +25.6     0           +1.5   0         0    60,955 (synth)   9,633
+E10  fb4a752 (#)  ECO of R9, sign-off PASS  +19.9     0           +1.5   0         0    400 counted      9,665
 ===  ===========  ========================  ========  ==========  =====  ========  ===  ===============  =============
 
 (*) S1 and P0 ran on the RTL of the first integration while it was still being edited, so their
@@ -127,4 +128,5 @@ figure is R8's routed hold before its repair. G1 is a global-router layer adjust
 up to the clock tree; its figures are at the end of global routing, and the machine's restart ended
 it in detailed routing. (#) R9 started from an empty build folder at commit 29390b4; its routed
 repair was run again after each of four fixes, the last at fb4a752, and the earlier stages read no
-file that those fixes change (record of run R9).
+file that those fixes change (record of run R9). E10 is the merge-rule revision built in the same
+run; it passes sign-off but its routed loop is +98.9 ps, under the +100 ps goal.

@@ -124,10 +124,10 @@ estimate_parasitics -global_routing
 report_loop_slack 7_eco_base
 
 # Names of the gates on the worst loop paths under the goal, clock tree aside
-proc loop_path_cells {goal count} {
+proc loop_path_cells {goal count {per_endpoint 1}} {
   set names {}
   foreach path_end [find_timing_paths -to [hyp_loop_registers] -path_delay max -group_path_count $count \
-      -endpoint_path_count 1 -slack_max $goal] {
+      -endpoint_path_count $per_endpoint -slack_max $goal] {
     foreach pin [[$path_end path] pins] {
       set cell [get_cells -quiet -of_objects $pin]
       if {$cell eq ""} {
@@ -803,9 +803,13 @@ set known [lmap inst [$block getInsts] {$inst getId}]
 set repair_moves {-skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
 estimate_parasitics -placement
 
-# New cells on the loop paths under the goal take the SL flavour first. They
-# cost nothing against the limit, while every block gate that the repair
-# speeds up in their place counts (76 in run E6 and 82 in run E7).
+# New cells on the loop paths take the SL flavour first. They cost nothing
+# against the limit, while every block gate that the repair speeds up in
+# their place counts (76 in run E6 and 82 in run E7). In run E10 the routed
+# fix stage still found eight new cells in R on the worst loop paths, which
+# lay outside the 400 worst paths under the goal that this step then took,
+# so every loop path up to 90 ps over the goal is taken here, up to four an
+# endpoint. The SLVT share stays far under its limit (3.3% in run E10).
 proc faster_flavour {inst} {
   if {![regexp {^(.+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> stem]
       || [$::db findMaster ${stem}_ASAP7_75t_SL] eq "NULL"} {
@@ -815,14 +819,28 @@ proc faster_flavour {inst} {
   return 1
 }
 set fast_cells 0
-foreach name [loop_path_cells $loop_goal_ps 400] {
+foreach name [loop_path_cells [expr {$loop_goal_ps + 90.0}] 6000 4] {
   set inst [$block findInst $name]
   if {$inst ne "NULL" && [dict exists $new_ids [$inst getId]]} {
     incr fast_cells [faster_flavour $inst]
   }
 }
-puts "ECO: $fast_cells new cells on loop paths under $loop_goal_ps ps take the SL flavour"
+puts "ECO: $fast_cells new cells on loop paths under [expr {$loop_goal_ps + 90.0}] ps take the SL flavour"
 estimate_parasitics -placement
+
+# The new cells are sized first, with every block gate held, since their
+# sizes are free and a block gate's is not. The Resizer otherwise takes the
+# block gate where that gains more: 183 of them in run E10, 77 kept after
+# the take-back below.
+dict for {id master_name} $neighbours {
+  [odb::dbInst_getInst $block $id] setDoNotTouch 1
+}
+reserve_loop_margin
+repair_timing -setup -repair_tns 100 -sequence sizeup -skip_buffering {*}$repair_moves
+dict for {id master_name} $neighbours {
+  [odb::dbInst_getInst $block $id] setDoNotTouch 0
+}
+report_loop_slack 7_eco_new_sized
 reserve_loop_margin
 repair_timing -setup -repair_tns 100 -sequence sizeup -skip_buffering {*}$repair_moves
 report_loop_slack 7_eco_sized
@@ -1075,6 +1093,91 @@ for {set round 0} {$round < 3} {incr round} {
   global_route -allow_congestion -congestion_report_file $report_dir/7_eco_congestion_scan.rpt
 }
 puts "ECO: [llength $scan_buffers] scan hold buffers on [llength $scan_pins] shift pins"
+
+# Free flavour swaps on the global route's estimate
+#
+# The loop reads worse on the global route's estimate than on the placement
+# estimate that the repair works on (run E10: +120.4 ps after the repair,
+# +100.9 ps here), and the detailed route took 22.4 ps more, which left the
+# routed fix stage three cells of the limit for 21.6 ps. Cells that the ECO
+# added or resized cost nothing more against the limit, so here they take
+# the SL flavour where they sit on the worst loop path, while that path is
+# under a goal that allows for the detailed route's loss. A flavour keeps
+# the footprint and the pins, so the global route stays valid. The swap is
+# made in the database: the Resizer's own swap stopped with signal 11
+# outside an incremental route in the routed repair stage. A swap that
+# leaves a hold path through the cell under the margin in either mode goes
+# back.
+set route_loop_goal_ps 125.0
+set free_ids [dict create]
+foreach inst [concat $added $resized] {
+  dict set free_ids [$inst getId] 1
+}
+proc sl_twin {inst} {
+  if {![regexp {^(.+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> stem]} {
+    return "NULL"
+  }
+  return [$::db findMaster ${stem}_ASAP7_75t_SL]
+}
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_loop_slack 7_eco_route_estimate
+set route_swaps {}
+for {set round 1} {$round <= 40} {incr round} {
+  set path_end [lindex [find_timing_paths -to [hyp_loop_registers] -path_delay max] 0]
+  set slack [get_property $path_end slack]
+  if {$slack >= $route_loop_goal_ps} {
+    break
+  }
+  set count 0
+  foreach pin [[$path_end path] pins] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {![dict exists $free_ids [$inst getId]] || ![is_combinational $inst]} {
+      continue
+    }
+    set output [output_of $inst]
+    set twin [sl_twin $inst]
+    if {$twin eq "NULL" || $output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    lappend route_swaps [list $inst [$inst getMaster]]
+    $inst swapMaster $twin
+    incr count
+  }
+  puts [format "ECO route estimate, round %d: loop %.1f ps, %d free cells to SL" $round $slack $count]
+  if {$count == 0} {
+    break
+  }
+  estimate_parasitics -global_routing
+}
+set taken_back 0
+foreach sdc [list $::env(SDC_SHIFT) $::env(SDC_FUNC)] {
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  set round_back 0
+  foreach item $route_swaps {
+    lassign $item inst master
+    if {[[$inst getMaster] getName] eq [$master getName]} {
+      continue
+    }
+    set path_end [lindex [find_timing_paths -through [sta_pin [output_of $inst]] -path_delay min] 0]
+    if {$path_end ne "" && [get_property $path_end slack] < $route_hold_margin_ps} {
+      $inst swapMaster $master
+      incr round_back
+    }
+  }
+  if {$round_back > 0} {
+    estimate_parasitics -global_routing
+  }
+  incr taken_back $round_back
+}
+puts "ECO: [llength $route_swaps] free cells to SL on the global route's estimate, $taken_back taken back for hold"
 puts "ECO cells: [llength $added] added in all, [llength $resized] block cells resized"
 if {[llength $added] + [llength $resized] > $eco_limit} {
   utl::warn FLW 81 "[expr {[llength $added] + [llength $resized]}] cells added or resized, over the limit of $eco_limit"

@@ -46,6 +46,7 @@ H1   3f524af+     probes on R8's databases  n/a       n/a         -3.3   n/a    
 G1   3f524af+     detailed route, ended     -11.5     n/a         +6.6   0         n/a  n/a              n/a
 R9   fb4a752 (#)  GDS and sign-off (**)     +25.6     0           +1.5   0         0    60,955 (synth)   9,633
 E10  fb4a752 (#)  ECO of R9, sign-off PASS  +19.9     0           +1.5   0         0    400 counted      9,665
+E11  ca69149      ECO of R9, sign-off PASS  +19.9     0           +1.5   0         0    393 counted      n/a
 ===  ===========  ========================  ========  ==========  =====  ========  ===  ===============  =============
 
 (*) S1 and P0 ran on the RTL of the first integration while it was still being edited, so their
@@ -122,6 +123,9 @@ Records:
 - *Runs D1 and D2: power and static drop on the corrected limits*
 - *Trials T1 to T3: a routed repair that routes only what it changes, and sign-off beside the ECO*
 - *Runs F3 and E9: the first SIGNOFF PASS, on R8's database with the corrected limits*
+- *Probes H1 and trial G1: why hold misses after routing, a hold repair by flavour, and a layer adjustment*
+- *Run R9: full run from an empty build folder with a routed repair that routes nothing*
+- *Run E11: the merge-rule ECO on R9's base with the count kept for the routed loop*
 
 H1 are scratch sessions on R8's routed and global-route databases and on R9's databases; the hold
 figure is R8's routed hold before its repair. G1 is a global-router layer adjustment on R8's stages
@@ -129,4 +133,7 @@ up to the clock tree; its figures are at the end of global routing, and the mach
 it in detailed routing. (#) R9 started from an empty build folder at commit 29390b4; its routed
 repair was run again after each of four fixes, the last at fb4a752, and the earlier stages read no
 file that those fixes change (record of run R9). E10 is the merge-rule revision built in the same
-run; it passes sign-off but its routed loop is +98.9 ps, under the +100 ps goal.
+run; it passes sign-off but its routed loop is +98.9 ps, under the +100 ps goal. E11 is the ECO again
+on R9's base at commit ca69149, which keeps the cell limit for the routed loop swaps (+105.6 ps
+routed, 393 cells counted; record *Run E11: the merge-rule ECO on R9's base with the count kept
+for the routed loop*).

@@ -47,6 +47,8 @@ G1   3f524af+     detailed route, ended     -11.5     n/a         +6.6   0      
 R9   fb4a752 (#)  GDS and sign-off (**)     +25.6     0           +1.5   0         0    60,955 (synth)   9,633
 E10  fb4a752 (#)  ECO of R9, sign-off PASS  +19.9     0           +1.5   0         0    400 counted      9,665
 E11  ca69149      ECO of R9, sign-off PASS  +19.9     0           +1.5   0         0    393 counted      n/a
+R10  ca69149      release run, PASS (**)    +29.0     0           +1.6   0         0    60,955 (synth)   9,633
+E12  ca69149      ECO of R10, PASS          +17.8     0           +1.5   0         0    373 counted      9,667
 ===  ===========  ========================  ========  ==========  =====  ========  ===  ===============  =============
 
 (*) S1 and P0 ran on the RTL of the first integration while it was still being edited, so their
@@ -126,6 +128,7 @@ Records:
 - *Probes H1 and trial G1: why hold misses after routing, a hold repair by flavour, and a layer adjustment*
 - *Run R9: full run from an empty build folder with a routed repair that routes nothing*
 - *Run E11: the merge-rule ECO on R9's base with the count kept for the routed loop*
+- *Run R10: the release run of release 1.2, with its merge-rule revision E12*
 
 H1 are scratch sessions on R8's routed and global-route databases and on R9's databases; the hold
 figure is R8's routed hold before its repair. G1 is a global-router layer adjustment on R8's stages
@@ -136,4 +139,6 @@ file that those fixes change (record of run R9). E10 is the merge-rule revision 
 run; it passes sign-off but its routed loop is +98.9 ps, under the +100 ps goal. E11 is the ECO again
 on R9's base at commit ca69149, which keeps the cell limit for the routed loop swaps (+105.6 ps
 routed, 393 cells counted; record *Run E11: the merge-rule ECO on R9's base with the count kept
-for the routed loop*).
+for the routed loop*). R10 and E12 are the release run of release 1.2: one ``make signoff`` from an
+empty build folder at commit ca69149, both revisions signed off (record *Run R10: the release run of
+release 1.2, with its merge-rule revision E12*).

@@ -50,6 +50,10 @@ Static drop, VDD / VSS                 1.356% / 1.404%         1.356% / 1.404%  
 SLVT share                             2.9% (2,032 cells)      3.0% (2,100 cells)      see run R8
 =====================================  ======================  ======================  ======================
 
+R8's column is sign-off run F3 on R8's database, whose figures equal those of release 1.1's run F2
+(record *Runs F3 and E9: the first SIGNOFF PASS, on R8's database with the corrected limits*), apart
+from ``power`` and ``ir``, which F2 could not run.
+
 R10 is not a bit-exact repeat of R9 at the same thread count. The first difference lies in the
 clock tree stage's legalisation (0.2 um more wire length by HPWL), and global routing then found 2,399
 hold endpoints against R9's 2,397, though it ended at the same worst slacks (-9.13 ps setup, +9.84 ps
@@ -123,7 +127,9 @@ Views
 The base views were built with ``make views THREADS=4`` in the same clone, beside the ECO stage's
 detailed route (7 minutes, ``VIEWS PASS``). The merge-rule revision's views followed the end of
 ``make signoff`` with ``make views VIEWS_ODB=build/flow_eco/7_2_eco_hold.odb
-VIEWS_REVISION=prach_engine_eco THREADS=4``.
+VIEWS_REVISION=prach_engine_eco THREADS=4`` (5 minutes 48 seconds alone on the machine, ``VIEWS
+PASS``; core_clk insertion in the timing models 405.2, 298.0 and 234.8 ps at SS, TT and FF, against
+405.0, 297.8 and 234.7 ps in the base revision's).
 
 Time and memory
 ---------------

@@ -120,7 +120,7 @@ merge-rule revision E12*):
   with the new stage gave +105.6 ps with 393 cells (run E11). New registers join the scan chains
   that pass near them and the chains are balanced again at their ends.
 - Hand-off views of both revisions from R10 and E12 (`make views THREADS=4`, 7 minutes for the
-  base revision beside the ECO route, every view check passing), and the integration notes from the
+  base revision beside the ECO route and 6 for the merge-rule revision, every view check passing), and the integration notes from the
   same runs.
 - The drop analysis's feed points stay on their M9 straps (seven points of the top `VDD` bump row
   lay beyond the strap ends in R8's configuration).

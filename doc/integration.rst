@@ -12,17 +12,17 @@ commands.
 
 The formats, registers and ordering rules at the ports are in *Interface of the PRACH beam-refinement
 engine*, and how the block is built is in *Specification of the PRACH beam-refinement engine*. A
-figure below names the run that gave it. Most come from run R9, the current base run (record *Run
-R9: full run from an empty build folder with a routed repair that routes nothing*). R9 was started
-by ``make signoff`` from an empty build folder at commit 29390b4. Its routed repair was run again
-after fixes, the last time at commit fb4a752, so the routed repair and the stages after it are
-fb4a752's. The recorded sign-off run of R9's base revision ends ``SIGNOFF PASS prach_engine: 28
-passed``, with setup at +25.6 ps (SS) and hold at +1.5 ps (FF), and no pin is over the slew limit
-(see the README for the other sign-off figures). The views, models, pin table, orientation check,
-supply figures and chain trace below come from R9's final database and that sign-off run. The
-merge-rule revision's figures still come from runs on the database of run R8, the base run before
-R9, mostly from run E8, which built the ECO on it. None was redone on R9's database (see Two
-revisions). Where R9 gave no figure, the text names the run that did.
+figure below names the run that gave it. Most come from run R10, the current base run, which
+replaces run R9 (record *Run R10: the release run of release 1.2, with its merge-rule revision
+E12*). R10 is one ``make signoff THREADS=10`` in a fresh clone of commit ca69149, started from an
+empty build folder, so every stage of it is ca69149's. The recorded sign-off run of R10's
+base revision ends ``SIGNOFF PASS prach_engine: 28 passed``, with setup at +29.0 ps (SS) and hold at
++1.6 ps (FF), and no pin is over the slew limit (see the README for the other sign-off figures). The
+views, models, supply figures, chain trace and orientation check below come from R10's final
+database, its views and that sign-off run, and the pin table was compared on the same database.
+The merge-rule revision's figures come from run E12, the merge-rule ECO that the same ``make
+signoff`` built on R10's final database (see Two revisions). Where R10 or E12 gave no figure, the
+text names the run that did.
 
 Views
 -----
@@ -67,10 +67,10 @@ drivers in front of the block. The models are written with the derates of the bl
 again. They list ``VDD`` and ``VSS`` as plain input pins without arcs.
 
 The platform gives one set of extraction rules, so the three SPEF files carry the same parasitics.
-Run R9's SPEF files were compared with ``diff`` against the files that the sign-off command
-extracted from the same final database in R9's recorded sign-off run (``parasitics/SS.spef`` and its
-TT and FF files). Each pair differs only in the ``*DATE`` line of the header, and so do R9's three
-SPEF files among themselves. The written SDC files name the reference registers of the port
+Run R10's SPEF files were compared with ``diff`` against the files that the sign-off command
+extracted from the same final database in R10's recorded sign-off run (``parasitics/SS.spef`` and
+its TT and FF files). Each pair differs only in the ``*DATE`` line of the header, and so do R10's
+three SPEF files among themselves. The written SDC files name the reference registers of the port
 budgets (see below) by their instance names in the netlist of the same revision.
 
 ``make views`` ends with ``flow/scripts/views_check.tcl``, which fails the build when a view does not
@@ -86,10 +86,11 @@ match the database that it was written from:
 - the models' SDC has no ``set_driving_cell``, and each mode's SDC has both clocks at that mode's
   periods
 
-The base views of run R9 were built from its final database with ``make views THREADS=4``. That
-took 6 minutes 33 seconds, and every check passed (the check's log ends ``VIEWS PASS``):
+The base views of run R10 were built from its final database with ``make views THREADS=4``, beside
+the detailed route of the ECO stage. That took 6 minutes 59 seconds, and every check passed (the
+check's log ends ``VIEWS PASS``):
 
-.. list-table:: View checks on run R9's final database
+.. list-table:: View checks on run R10's final database
    :header-rows: 1
 
    * - Check
@@ -101,10 +102,10 @@ took 6 minutes 33 seconds, and every check passed (the check's log ends ``VIEWS 
    * - Netlist
      - pass, one module with all 654 signal port bits
    * - Parasitics
-     - pass, 71,320 nets in each file, the number of routed signal nets in the database
+     - pass, 71,322 nets in each file, the number of routed signal nets in the database
    * - Timing models
-     - pass, 656 pins and 1,030 timing groups in each, ``core_clk`` insertion 406.2 ps at SS,
-       298.7 ps at TT and 235.4 ps at FF
+     - pass, 656 pins and 1,030 timing groups in each, ``core_clk`` insertion 405.0 ps at SS,
+       297.8 ps at TT and 234.7 ps at FF
    * - Constraints
      - pass, no ``set_driving_cell`` in the models' SDC, both clocks at the periods of each mode
        (1.0 and 3.2 ns in ``func``, 10 ns in ``shift``), 876 input delays in each
@@ -121,7 +122,8 @@ edges, placed on the platform's routing tracks. Inside the block signals use M1 
 carry only the supply straps. The table below is generated by ``scripts/pin_table.tcl`` from the
 final database. Positions are the pin centres along the edge, measured from the south-west corner
 of the die. The table was written from run R6's final database. The script gives the same rows on
-run R9's final database, as it did on R8's, and only the run's name in the captions differs.
+run R10's final database, as it did on R9's and R8's, and only the run's name in the captions
+differs.
 
 .. include:: integration_pins.inc
 
@@ -176,7 +178,7 @@ port of a functional interface has a register at the pin inside the block.
      - none, released through synchronizers inside
 
 The minimum hold budget is 0 on every port, so the SoC need not add delay outside the block. Note
-that the block's smallest hold slack in run R9's sign-off run, +1.5 ps at FF, is on such a port path
+that the block's smallest hold slack in run R10's sign-off run, +1.6 ps at FF, is on such a port path
 (``prof_tuser[14]`` to its register at the pin), so that budget has almost no margin. The
 budgets were met with a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output. A larger
 load or a weaker driver must be buffered at the SoC.
@@ -192,15 +194,15 @@ Each engine needs two clocks, asynchronous to each other. In the shift mode both
    * - Clock
      - Pin
      - ``func``
-     - Insertion delay in R9's models, min to max (ps)
+     - Insertion delay in R10's models, min to max (ps)
    * - ``core_clk``
      - south, 81.68 um from the west corner
      - 1.0 GHz
-     - SS 278 to 406, TT 205 to 299, FF 162 to 235
+     - SS 278 to 405, TT 205 to 298, FF 162 to 235
    * - ``beam_clk``
      - north, 90.59 um from the west corner
      - 312.5 MHz from the panel's front-end controller
-     - SS 81 to 128, TT 58 to 90, FF 44 to 69
+     - SS 81 to 127, TT 58 to 90, FF 44 to 69
 
 The delays are the rising-edge values of ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
 clock pin of the models.
@@ -251,14 +253,15 @@ The current of each rail is the power over the supply voltage. The current per f
 as the mean over that rail's points, because the per-segment current files of the analysis do not
 show the injection at each point unambiguously.
 
-The figures below for the base revision come from run R9's recorded sign-off run, whose ``power``
-and ``ir`` checks pass. The block draws 84.91 mW at TT on the workload's activity: 20.3 mW in the
+The figures below for the base revision come from run R10's recorded sign-off run, whose ``power``
+and ``ir`` checks pass. The block draws 84.90 mW at TT on the workload's activity: 20.3 mW in the
 standard cells, 54.5 mW in the eighteen 256x64 macros (their views and the 0.2 mW that the limits
-add to each), 7.3 mW in the two beam lists and 2.8 mW in the codebook. The merge-rule revision's
-figures were not redone on R9. On run E8's database, an ECO on R8, its ``power`` and ``ir`` checks
-(run D2) gave 84.96 mW and the same worst drop on each rail as R9's base revision.
+add to each), 7.3 mW in the two beam lists and 2.8 mW in the codebook. For the merge-rule
+revision, the ``power`` and ``ir`` checks of run E12's sign-off run pass with 84.91 mW and the same
+worst drop on each rail as R10's base revision. On run E8's database, an ECO on R8, the same two
+checks (run D2) had given 84.96 mW.
 
-.. list-table:: Supply figures of run R9, base revision
+.. list-table:: Supply figures of run R10, base revision
    :header-rows: 1
 
    * - Rail
@@ -271,7 +274,7 @@ figures were not redone on R9. On run E8's database, an ECO on R8, its ``power``
    * - ``VDD``
      - 9.49 mV (1.36%)
      - 1.28 mV
-     - 121 mA (84.91 mW at 0.70 V)
+     - 121 mA (84.90 mW at 0.70 V)
      - 15
      - 8.1 mA
      - 1.55 mA
@@ -284,16 +287,16 @@ figures were not redone on R9. On run E8's database, an ECO on R8, its ``power``
      - 1.42 mA
 
 The worst drop of both rails is at the codebook macro's supply pin, where its 2.8 mW enters the
-grid. In R9's tables of pin voltages (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``) the worst
+grid. In R10's tables of pin voltages (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``) the worst
 pin of a standard cell drops 0.77% on ``VDD``, at a macro clock buffer beside the codebook
-(87.2, 207.1 um), and 1.07% on ``VSS``, in the first bank channel (35.4, 134.5 um). ``VSS`` drops
-most over the west third of the block, west of the first column of ``VSS`` bumps, where its pins
-drop 0.37% on average against 0.22% over the whole block. The SoC should take the worst figures as
-the block's share. The project's stand-in (``scripts/ir_explore``) was run on R8's database only, not
-on R9's. There it gave 1.35% and 1.41% with each feed point as a square of the strap width, the same
-as the command within 0.01 point, and 1.59% and 1.70% with 0.2 um squares. The macro power rests on
-typical-only SRAM views and the limits' 0.2 mW for each 256x64, so every figure in this section is an
-estimate.
+(87.2, 207.1 um), and 1.05% on ``VSS``, at a macro clock buffer in the first bank channel
+(35.4, 134.5 um). ``VSS`` drops most over the west third of the block, west of the first column of
+``VSS`` bumps, where its pins drop 0.37% on average against 0.22% over the whole block. The SoC
+should take the worst figures as the block's share. The project's stand-in (``scripts/ir_explore``)
+was run on R8's database only, not on R9's or R10's. There it gave 1.35% and 1.41% with each feed
+point as a square of the strap width, the same as the command within 0.01 point, and 1.59% and
+1.70% with 0.2 um squares. The macro power rests on typical-only SRAM views and the limits' 0.2 mW
+for each 256x64, so every figure in this section is an estimate.
 
 Scan and test
 -------------
@@ -306,12 +309,12 @@ must be read from the final netlist of the revision in use: ``scripts/check_scan
 them from a final database into ``chains.txt`` and shifts a pattern through every chain in
 simulation.
 
-The table below is that script's trace of run R9's final database (``scan_shift/chains.txt`` of the
-run). In the same run every chain shifted its pattern through with the inversions that the trace
+The table below is that script's trace of run R10's final database (``scan_shift/chains.txt`` of
+the run). In the same run every chain shifted its pattern through with the inversions that the trace
 counted, the 23 macro enable pins stayed low at all 1,449 checks, and both resets were deasserted at
-every shift edge. R9 has 10,017 scan flops.
+every shift edge. R10 has 10,017 scan flops, and its trace is identical to R9's, flop for flop.
 
-.. list-table:: Chains of run R9
+.. list-table:: Chains of run R10
    :header-rows: 1
 
    * - Chains
@@ -361,16 +364,16 @@ occasion boundary. So a SoC that never sets the bit can use either revision.
 The merge-rule revision is an ECO on the base revision's routed database. Macros, power grid,
 clock tree and pins are unchanged, so the two revisions have the same outline, pin table and supply
 straps, and the SoC can exchange one for the other without changing its floorplan. Each revision
-has its own netlist, timing models, parasitics and scan chains (the new flop joins an existing
-chain), and the SoC must use the views of the revision that it places.
+has its own netlist, timing models, parasitics and scan chains (its 18 new flops join existing
+chains), and the SoC must use the views of the revision that it places.
 
-The merge-rule revision's views were built from its final database (run E8's
-``7_2_eco_hold.odb``) with ``make views THREADS=4 VIEWS_ODB=build/flow_eco/7_2_eco_hold.odb
-VIEWS_REVISION=prach_engine_eco``, which took 13 minutes beside a sign-off run, and every check
-passed. E8 is the ECO on the database of run R8, not on R9's. The merge-rule revision's build on
-R9's database has not finished, so its figures in this section are still E8's:
+The merge-rule revision's views were built from its final database (run E12's
+``7_2_eco_hold.odb``) with ``make views VIEWS_ODB=build/flow_eco/7_2_eco_hold.odb
+VIEWS_REVISION=prach_engine_eco`` at four threads. That took 5 minutes 48 seconds, and every check
+passed (the check's log ends ``VIEWS PASS``). E12 is the merge-rule ECO that run R10's ``make
+signoff`` built on R10's final database, and the figures in this section are E12's:
 
-.. list-table:: View checks of the merge-rule revision, run E8
+.. list-table:: View checks of the merge-rule revision, run E12
    :header-rows: 1
 
    * - Check
@@ -379,31 +382,28 @@ R9's database has not finished, so its figures in this section are still E8's:
      - pass, as for the base revision: the same extent, 656 pins, ``VDD`` and ``VSS`` on M9, 654
        signal port bits
    * - Parasitics
-     - pass, 71,611 nets in each file; each file differs only in its date line from the one that
-       the sign-off command extracted in run E8
+     - pass, 71,593 nets in each file, and each file differs only in its date line from the one
+       that E12's sign-off run extracted (``parasitics/SS.spef`` and its TT and FF files)
    * - Timing models
-     - pass, 656 pins and 1,030 timing groups in each, ``core_clk`` insertion 405.8 ps at SS,
-       298.4 ps at TT and 235.1 ps at FF (R8, its base: 406.6, 299.1 and 235.8 ps)
+     - pass, 656 pins and 1,030 timing groups in each, ``core_clk`` insertion 405.2 ps at SS,
+       298.0 ps at TT and 234.8 ps at FF (R10, its base: 405.0, 297.8 and 234.7 ps)
    * - Constraints
      - pass, as for the base revision
 
 The pin table that ``scripts/pin_table.tcl`` writes from the merge-rule revision's database is
 identical to the base revision's apart from the run's name, and the orientation check below gave
-the same results on its abstract (only R0 passes). Its chains hold the 10,017 flops of its base, R8,
-and 18 more, but not in the same order. The ECO splices its new flops into the chains that pass near
-them, at most two to a chain, and then balances the chains again by handing flops over at their
-ends, so that chains 0 to 7 and 11 to 14 hold 661 flops, chains 8 to 10 hold 662 and chain 15
-holds 117 (10,035 scan flops). The order of each chain must be taken from the revision's own
-netlist, as ``scripts/check_scan_shift.sh`` does in the ECO checks of run E8
-(``scan_shift/chains.txt``).
+the same results on its abstract (only R0 passes). Its chains hold the 10,017 flops of its base,
+R10, and 18 more, but not in the same order. The ECO splices its new flops into the chains that
+pass near them, at most two to a chain, and then balances the chains again by handing flops over
+at their ends, so that chains 0 to 7 and 11 to 14 hold 661 flops, chains 8 to 10 hold 662 and chain
+15 holds 117 (10,035 scan flops). The order of each chain must be taken from the revision's own
+netlist, as ``scripts/check_scan_shift.sh`` does in the ECO checks of run E12
+(``scan_shift_eco/chains.txt`` of the run).
 
-E8's database passed every check of the sign-off command, slew included, but not in one run. Run
-F2 passed all checks except ``power`` and ``ir``, which stopped on the macro power of the limits
-locked at that time, and run D2 then passed those two on the corrected limits (see Power). The
-merge-rule revision was later rebuilt on R8's database as run E9, whose sign-off run ends ``SIGNOFF
-PASS prach_engine_eco: 29 passed`` (record *Runs F3 and E9: the first SIGNOFF PASS, on R8's database
-with the corrected limits*). No views were built from E9's database, and the merge-rule revision has
-not yet been signed off on R9's.
+E12's recorded sign-off run ends ``SIGNOFF PASS prach_engine_eco: 29 passed``, and the ECO checks of
+the same ``make signoff`` pass, the hypothesis loop at +105.1 ps routed with 373 cells counted. The
+earlier builds of this revision on R8's and R9's databases (runs E8, E9, E10 and E11) are recorded in
+their own run records and were not used for the views.
 
 Two engines
 -----------
@@ -415,10 +415,10 @@ path, which a mirrored copy would reverse.
 
 ``scripts/check_two_engines.tcl`` places two instances of the abstract in a scratch floorplan, with
 the platform's routing tracks, panel 0 in R0 and panel 1 20 um east of it in each orientation, and
-checks that every signal pin of both instances lies on a routing track of its layer. On run R9's
-abstract it gave the same results as on R8's:
+checks that every signal pin of both instances lies on a routing track of its layer. On run R10's
+abstract it gave the same results as on R9's and R8's:
 
-.. list-table:: Orientations of panel 1 beside panel 0 in R0, run R9
+.. list-table:: Orientations of panel 1 beside panel 0 in R0, run R10
    :header-rows: 1
 
    * - Orientation
@@ -454,7 +454,5 @@ What was not checked
 - Routing over or between the engines, and DRC of the two layouts side by side. The orientation check
   above uses the abstract and the tracks only.
 - Capture-mode timing (``test_mode`` at 1, ``scan_en`` at 0), and chains joined across blocks.
-- The merge-rule revision on R9's database. Its build has not finished, so its views and figures
-  are those of runs E8, D2 and E9 on R8's database.
 - The Liberty and the SPEF at corners of their own: the models differ by corner, but the parasitics
   are the same at every corner, since the platform has one set of extraction rules.

@@ -16,8 +16,9 @@ passed`, with setup +29.0 ps and hold +1.6 ps, and `make checks` passes. The mer
 with 373 cells counted against the limit of 400 and the hypothesis loop at +105.1 ps routed, and
 its checks pass. One target of the specification is still missed: the port registers lie up to
 41.7 ps from the mean clock arrival against its 30 ps (the sign-off limit of 50 ps passes). It
-stays listed in `signoff/pending`. Release 1.2 is the commit that adds R10's record; between
-ca69149 and that commit only records, documents and `signoff/pending` changed.
+stays listed in `signoff/pending`. Release 1.2 is the commit tagged `release-1.2`, which adds R10's
+record and the documents taken from it; between ca69149 and that commit only records, documents and
+`signoff/pending` changed.
 
 ![Floorplan of run R10](doc/images/floorplan.png)
 

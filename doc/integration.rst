@@ -134,8 +134,12 @@ An input budget is the time that the SoC may use from the clock edge to the data
 and an output budget is the time that the SoC needs from the block's pin to its receiving register.
 Both are counted from the mean clock arrival at the block's registers, so the SoC can plan with
 them before it has the models. The timing models give the same constraints referred to the block's
-clock pins, with the block's insertion delay included, and they are what the SoC's timing uses. Every
-port of a functional interface has a register at the pin inside the block.
+clock pins, with the block's insertion delay included, and they are what the SoC's timing uses. The
+data ports (``prof_tdata``, ``prof_tuser``, ``prof_tlast``, ``rpt_tdata``, ``rpt_tlast`` and
+``bcmd_data``) have a register at the pin inside the block. ``prof_tready``, ``rpt_tvalid`` and
+``bcmd_valid`` each come from a register gated by its domain's reset, and ``prof_tvalid``,
+``rpt_tready`` and ``bcmd_ready`` pass through logic into clock-gate enables and several registers.
+All of them are timed to the same budgets.
 
 .. list-table::
    :header-rows: 1

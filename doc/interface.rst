@@ -39,6 +39,9 @@ Port               Dir  Width  Clock         Use
 ``scan_out``       out  16     shift clocks  scan chain outputs, 0 in the RTL
 =================  ===  =====  ============  =========================================================
 
+Each clock must run within 1% of its rated frequency, and the phase between the two clocks is free.
+Both are timed at their rated periods, with more setup slack than a 1% shorter period takes.
+
 All three streams follow the AXI4-Stream handshake. A transfer happens on a rising edge of its clock
 with valid and ready both high. Once the engine raises ``rpt_tvalid`` or ``bcmd_valid`` it holds the
 data stable and keeps valid high until the transfer, except when its reset is asserted.
@@ -92,8 +95,8 @@ The tags of other beats are ignored. Every profile of an occasion carries the sa
 searched.
 
 A configuration packet is a single beat of kind 2 with ``prof_tlast`` = 1. ``prof_tuser[7:2]`` is the
-register address, and ``prof_tdata[63:0]`` is the data. A configuration beat sent in the middle of a
-profile is outside this specification.
+register address, and ``prof_tdata[63:0]`` is the data. Every other bit of a configuration packet is
+ignored. A configuration beat sent in the middle of a profile is outside this specification.
 
 Register set
 ------------
@@ -198,7 +201,7 @@ Entry                      Outcome
 =========================  ==================================================================
 hit, level narrow          one detection report, then the entry is freed
 hit, level wide or medium  descends: level rises by one, parent becomes the best beam, power and hit count clear, miss count clears; the children of the new parent are listed
-no hit                     miss count rises by one; at ``miss_limit`` the entry is freed, else it is kept and, at the medium and narrow levels, the children of its parent are listed
+no hit                     miss count rises by one; at or above ``miss_limit`` the entry is freed, else it is kept and, at the medium and narrow levels, the children of its parent are listed
 invalid                    nothing
 =========================  ==================================================================
 
@@ -261,7 +264,10 @@ With ``N`` power lanes, the engine accepts one profile beat every ``ceil(8 / N)`
 takes 32 cycles at eight lanes and 64 cycles at four to seven lanes. This revision is built with four
 lanes. With the report and beam-command sinks always ready and occasions of at
 least four profiles, the engine never holds ``prof_tready`` low except for configuration packets and a
-first beat whose slot is still being searched.
+first beat whose slot is still being searched. At eight lanes this also needs the beam lists to
+average at most ten commands a profile, since a command takes 3.2 ns to send and a profile 32 ns to
+arrive, and each profile to give at most 31 detections, since the table takes one detection a cycle
+and every boundary takes cycles of its own.
 
 Requests that meet
 ------------------
@@ -276,7 +282,7 @@ Configuration packet and earlier profiles   the packet waits until they are sear
 Codebook write and a scheduler pass         the write waits until the pass has finished
 Consecutive occasions of one context        the second starts from the table as the boundary of the first left it
 Boundary with a full report buffer          the boundary waits for room, and the ingress then stalls
-Boundary with both beam-list buffers busy   the boundary waits for the beam side
+Boundary while both beam-list buffers busy  a boundary with a list waits for the beam side, one without a list does not wait
 Detection on a table that is still loading  the search waits until the occasion's table is in place
 ==========================================  ==============================================================
 
@@ -300,12 +306,13 @@ core side has left reset. Because the core reset reaches the beam side through a
 may still start up to 8 ``beam_clk`` cycles after the core reset is asserted, never later.
 
 A beam reset alone clears the beam side. ``bcmd_valid`` falls at once and the lists waiting or in
-flight are abandoned, and the core side treats them as sent. A list made by a boundary up to 16
-``beam_clk`` cycles after the beam reset ends may also be abandoned, whole. A list made later goes out
-whole. A list is never resumed part-way.
+flight are abandoned, and the core side treats them as sent. A list may also be abandoned, whole, when
+the beat that ended its occasion was accepted before the beam reset ended or up to 16 ``beam_clk``
+cycles after it. Every later list goes out whole. A list is never resumed part-way.
 
-With both resets asserted together the whole engine is cleared. After the resets end,
-``prof_tready`` rises within 32 cycles of ``core_clk`` and the first profile beat is accepted then.
+With both resets asserted together the whole engine is cleared. After a core reset, alone or with the
+beam reset, ``prof_tready`` rises within 32 cycles of ``core_clk`` and the first profile beat is
+accepted then.
 
 Scan
 ----

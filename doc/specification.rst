@@ -360,9 +360,9 @@ which reaches the table as an event alone, because every occasion must still end
 ``rpt_tlast`` beat. ``descent_ctrl`` takes the 16 entries in index order from the shadow set. An entry
 with a hit at the narrow level is reported and freed. An entry with a hit at the wide or medium level
 descends. Its level rises by one, its best beam becomes its parent, and power, hit count and miss count
-clear. An entry without a hit counts a miss and is freed at ``miss_limit``. Otherwise it is kept, and at
-the medium and narrow levels its parent's children are listed again, so that its beams are measured in
-the next occasion.
+clear. An entry without a hit counts a miss and is freed at or above ``miss_limit``. Otherwise it is
+kept, and at the medium and narrow levels its parent's children are listed again, so that its beams
+are measured in the next occasion.
 
 An entry that has descended has no hit at its new level, and only the parent comparison applies to it.
 Its best beam is still an index of the level above until its first hit, which is why the neighbour test
@@ -885,13 +885,16 @@ Timing budgets
      - macro clock early by about 40 ps at SS and 22 ps at FF
    * - ``prof_*`` inputs
      - 350 ps outside
-     - register at the pin
+     - register at the pin for the data, ``prof_tready`` a register gated by the reset,
+       ``prof_tvalid`` through logic into clock-gate enables and registers
    * - ``rpt_*`` outputs
      - 550 ps outside
-     - register at the pin
+     - register at the pin for the data, ``rpt_tvalid`` a register gated by the reset, ``rpt_tready``
+       through logic into clock-gate enables and registers
    * - ``bcmd_*``
      - 1.4 ns outside of 3.2 ns
-     - register at the pin
+     - register at the pin for the data, ``bcmd_valid`` a register gated by the reset, ``bcmd_ready``
+       through logic into clock-gate enables and registers
    * - Scan ports in ``shift``
      - 3.0 ns outside of 10 ns
      -

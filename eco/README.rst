@@ -2,7 +2,9 @@ Merge-rule revision
 ===================
 
 The merge-rule revision of ``prach_engine`` is kept as a patch on the base sources, so that the base
-RTL, testbench and documents stay as they were frozen and ``make`` still rebuilds the base database.
+RTL and scripts stay as they were frozen and ``make`` still rebuilds the base database. The documents
+of both revisions are mended in the base sources, and the patch is then written again from a fresh
+copy (see Regenerating the patch), so that the two copies of each document read the same.
 ``eco/apply.sh DEST`` copies the tracked sources (``Makefile``, ``design.json``, ``rtl``, ``models``,
 ``tb``, ``doc``, ``constraints``, ``flow``, ``scripts``, ``signoff``, ``tests``) to ``DEST`` and
 applies ``eco/merge_rule.patch`` there with ``patch -p1`` and no fuzz. A hunk that does not apply

@@ -14,7 +14,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
    "spec": "doc/specification.rst",
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -108,7 +108,7 @@
+@@ -111,7 +111,7 @@
  0x01     ``THRESH_FACTOR``    [7:0]                       0x40     threshold factor, unsigned with four fraction bits (0x40 is 4.0)
  0x02     ``TA_WINDOW``        [7:0]                       2        largest timing-advance difference that still matches
  0x03     ``TABLE_CTRL``       [2:0]                       2        ``miss_limit``: an entry is freed after this many occasions without a hit; 0 acts as 1
@@ -23,7 +23,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
  0x10     ``CODEBOOK``         [5:0] address, [35:8] word  (kept)   writes one codebook word
  =======  ===================  ==========================  =======  ==================================================
  
-@@ -122,6 +122,9 @@
+@@ -125,6 +125,9 @@
  every later profile and boundary. A packet that has been accepted is never lost: a core reset after
  the transfer leaves a codebook write in place (the registers are cleared by the reset as usual).
  
@@ -33,7 +33,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
  Power and accumulation
  ----------------------
  
-@@ -175,9 +178,21 @@
+@@ -178,9 +181,21 @@
  - if ``e`` has no hit yet at its level (hit count 0), ``e.parent == d.parent``
  - if ``e`` has a hit at its level, ``|e.best_beam - d.beam| <= 1``
  
@@ -115,7 +115,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
     * - East, south part
       - 49 wide
       - noise floor, peak search, report unit
-@@ -918,7 +930,7 @@
+@@ -921,7 +933,7 @@
  
  So about 680 ps of logic and wire fit at placement, and (841 - 100) / 1.05 = 706 ps after routing. The
  30 ps between the two reserves is what routing may add to the loop's wires. The 100 ps kept after
@@ -124,7 +124,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
  
  After detailed routing the flow extracts the wires and repairs once more against the extracted
  parasitics. Setup is repaired by sizing and Vt swap only, and hold by delay buffers at SS and FF in
-@@ -982,15 +994,18 @@
+@@ -985,15 +997,18 @@
  part of the sign-off bench, which must not reach inside the design, and they run only when the
  testbench is built with that file.
  

@@ -79,14 +79,17 @@ eco-place: $(ECO_NETLIST) $(ECO_BASE_ODB)
 
 # Checks of the ECO database: the cell count and the supply grid's shapes
 # against the base, the loop's slack on both on global-route estimates, the
-# scan shift simulation and the revision's bench with the RTL checks bound
-# in, then the routed targets on the ECO sign-off run's extraction
+# floorplan and scan targets, the four-state reset simulation of the patched
+# RTL, the scan shift simulation and the revision's bench with the RTL checks
+# bound in, then the routed targets on the ECO sign-off run's extraction.
+# The floorplan check reads the base floorplan for the starting utilization,
+# since the ECO keeps the outline and macros.
 ECO_CHECKS_DIR := $(BUILD)/checks_eco
-ECO_CHECK_LOGS := eco_count grid loop_base loop_eco scan_shift rtl_binds
+ECO_CHECK_LOGS := eco_count grid loop_base loop_eco floorplan reset_x scan_shift rtl_binds
 
 eco-checks: eco-checks-database eco-checks-routed
 
-eco-checks-database: $(ECO_FINAL)
+eco-checks-database: $(ECO_FINAL) $(FLOW_DIR)/1_floorplan.odb
 	mkdir -p $(ECO_CHECKS_DIR)
 	status=0; \
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_FINAL) ECO_LIMIT=$(ECO_LIMIT) \
@@ -98,9 +101,12 @@ eco-checks-database: $(ECO_FINAL)
 	  BUILD_DIR=$(ECO_CHECKS_DIR) LOOP_ODB=$$odb LOOP_STAGE=loop_$$stage SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) \
 	    openroad -no_init -exit -threads $(THREADS) flow/scripts/eco_loop.tcl > $(ECO_CHECKS_DIR)/loop_$$stage.log 2>&1 || status=1; \
 	done; \
+	BUILD_DIR=$(ECO_FLOW_DIR) FLOORPLAN_ODB=$(FLOW_DIR)/1_floorplan.odb PLACED_ODB=$(ECO_FINAL) \
+	  openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl > $(ECO_CHECKS_DIR)/floorplan.log 2>&1 || status=1; \
+	scripts/check_reset_x.sh $(ECO_SRC)/rtl $(BUILD)/reset_x_eco > $(ECO_CHECKS_DIR)/reset_x.log 2>&1 || status=1; \
 	scripts/check_scan_shift.sh $(ECO_FINAL) $(BUILD)/scan_shift_eco > $(ECO_CHECKS_DIR)/scan_shift.log 2>&1 || status=1; \
 	scripts/check_rtl_binds.sh $(ECO_SRC) $(BUILD)/rtl_binds_eco > $(ECO_CHECKS_DIR)/rtl_binds.log 2>&1 || status=1; \
-	for log in $(ECO_CHECK_LOGS); do echo "== $$log"; tail -n 12 $(ECO_CHECKS_DIR)/$$log.log; done; \
+	for log in $(ECO_CHECK_LOGS); do echo "== $$log"; tail -n 25 $(ECO_CHECKS_DIR)/$$log.log; done; \
 	exit $$status
 
 eco-checks-routed: $(ECO_FINAL)

@@ -7,9 +7,21 @@ committed, and failed as it should.
 - ``scripts/check_reset_x.sh`` on a copy of the RTL whose ``beam_cmd`` had lost the reset of
   ``out_valid``: ``XCHECK FAIL 488`` with ``bcmd_valid`` unknown, exit 1. On the committed RTL it
   prints ``XCHECK PASS``.
+- ``scripts/check_reset_x.sh`` on a patched copy of the merge-rule revision (``eco/apply.sh``) whose
+  ``hyp_table`` had lost the reset of ``det_valid``: ``XCHECK FAIL 488`` with ``rpt_tvalid`` unknown
+  from 73 ns, exit 1. On the patched copy as applied it prints ``XCHECK PASS``. A patched copy whose
+  ``merge_parent`` flop had lost its reset passes the four-state check, because the bit only chooses
+  among several matching entries and its unknown value never reaches a control output in the
+  check's single occasion. The same copy fails the bench's ``merge`` run (``BENCH FAIL merge: report
+  mismatch``, ``RTL BINDS FAIL`` from ``scripts/check_rtl_binds.sh``), which clears the bit by a core
+  reset and checks the winner.
 - ``scripts/check_floorplan.tcl`` on a placed database with bank 5 flipped, one hypothesis entry flop
   moved behind a clock gate and one scan input cut: exit 1 with five failures (macro placement and
   halos, bank array, macro pin sides, scan chains, entry flops behind a gate).
+- ``scripts/check_floorplan.tcl`` as the merge-rule revision's checks run it, on a copy of run E13's
+  final database with 988 ``BUFx24_ASAP7_75t_R`` cells added at the centre of the hypothesis region:
+  ``FAIL hyp density 69.3% of 2632 um2, limit 60.0%`` and ``check_floorplan: FAIL (1)``, exit 1. On
+  E13's database as built the region holds 52.9% and the check passes.
 - ``scripts/trace_compare.sh`` against a copy of the RTL with ``scan_out`` tied to ``16'h0001``:
   ``DIFF test=workload: first difference at trace line 1 (core cycle 65)``, exit 1.
 - The testbench's own checks, on a stand-in design with one fault at a time: ready high in reset, one

@@ -49,6 +49,8 @@ E10  fb4a752 (#)  ECO of R9, sign-off PASS  +19.9     0           +1.5   0      
 E11  ca69149      ECO of R9, sign-off PASS  +19.9     0           +1.5   0         0    393 counted      n/a
 R10  ca69149      release run, PASS (**)    +29.0     0           +1.6   0         0    60,955 (synth)   9,633
 E12  ca69149      ECO of R10, PASS          +17.8     0           +1.5   0         0    373 counted      9,667
+R11  ba6f808 (%)  GDS and sign-off, PASS    +25.6     0           +1.5   0         0    60,955 (synth)   9,633
+E13  65af010 (%)  ECO of R11, PASS          +19.9     0           +1.5   0         0    393 counted      9,667
 ===  ===========  ========================  ========  ==========  =====  ========  ===  ===============  =============
 
 (*) S1 and P0 ran on the RTL of the first integration while it was still being edited, so their
@@ -129,6 +131,7 @@ Records:
 - *Run R9: full run from an empty build folder with a routed repair that routes nothing*
 - *Run E11: the merge-rule ECO on R9's base with the count kept for the routed loop*
 - *Run R10: the release run of release 1.2, with its merge-rule revision E12*
+- *Runs R11 and E13: every check of both revisions, on a rebuild of the release stages*
 
 H1 are scratch sessions on R8's routed and global-route databases and on R9's databases; the hold
 figure is R8's routed hold before its repair. G1 is a global-router layer adjustment on R8's stages
@@ -141,4 +144,7 @@ on R9's base at commit ca69149, which keeps the cell limit for the routed loop s
 routed, 393 cells counted; record *Run E11: the merge-rule ECO on R9's base with the count kept
 for the routed loop*). R10 and E12 are the release run of release 1.2: one ``make signoff`` from an
 empty build folder at commit ca69149, both revisions signed off (record *Run R10: the release run of
-release 1.2, with its merge-rule revision E12*).
+release 1.2, with its merge-rule revision E12*). (%) R11 built the base stages from an empty build
+folder at commit ba6f808, and its sign-off run, its merge-rule revision E13 and every check of both
+revisions ran at 65af010, which changes no input of a base stage. Both repeat R9 and E11 (record
+*Runs R11 and E13: every check of both revisions, on a rebuild of the release stages*).

@@ -14,7 +14,11 @@ with status 0 after 3 hours 30 minutes. The base revision ends `SIGNOFF PASS pra
 passed`, with setup +29.0 ps and hold +1.6 ps, and `make checks` passes. The merge-rule revision
 (run E12, built on R10's database in the same run) ends `SIGNOFF PASS prach_engine_eco: 29 passed`,
 with 373 cells counted against the limit of 400 and the hypothesis loop at +105.1 ps routed, and
-its checks pass. One target of the specification is still missed: the port registers lie up to
+its checks pass, though they did not yet include the floorplan and scan-target check or the
+four-state reset simulation. Runs R11 and E13 (record *Runs R11 and E13: every check of both
+revisions, on a rebuild of the release stages*) built both revisions again, with the base stages
+of ba6f808 and everything else at commit 65af010, and ran every check on each. Both revisions pass
+sign-off and every check, and R11 and E13 repeat runs R9 and E11 figure for figure. One target of the specification is still missed: the port registers lie up to
 41.7 ps from the mean clock arrival against its 30 ps (the sign-off limit of 50 ps passes). It
 stays listed in `signoff/pending`. Release 1.2 is the commit tagged `release-1.2`, which adds R10's
 record and the documents taken from it; between ca69149 and that commit only records, documents and
@@ -57,7 +61,7 @@ Figures are run R10's (commit ca69149, its recorded sign-off run of the base rev
 
 The merge-rule revision's figures are run E12's (its recorded sign-off run on
 `build/flow_eco/7_2_eco_hold.odb`, the ECO on R10's final database, and the ECO checks of the same
-`make signoff`).
+`make signoff`) unless a row names run E13. E12's checks did not include the two rows from E13.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -73,6 +77,8 @@ The merge-rule revision's figures are run E12's (its recorded sign-off run on
 | Bench with the merge-rule runs, gate-level simulation, equivalence, LVS, DRC | pass | pass (16 of 16 bench runs) | sign-off |
 | Scan chains | balanced within one flop, all shift | 16 chains pass | scan shift check |
 | SLVT share | at most 32% | 3.2% (2,245 of 70,371 cells) | routed check |
+| Floorplan and scan targets after the ECO | hypothesis region under 60%, chains, pin sides, layers | pass (run E13, commit 65af010): hypothesis region 52.9%, 10,035 scan flops, core chains 661 to 662 | floorplan check |
+| Four-state reset simulation of the patched RTL | no control output unknown after reset | pass (run E13, commit 65af010) | `scripts/check_reset_x.sh` |
 
 ## Closed and open
 
@@ -87,6 +93,9 @@ empty build folder with a routed repair that routes nothing*, *Run E11: the merg
 base with the count kept for the routed loop*, *Run R10: the release run of release 1.2, with its
 merge-rule revision E12*):
 
+- Every check of the base revision's `make checks` also runs on the merge-rule revision in
+  `make signoff` (the floorplan and scan-target check on the ECO's final database, and the four-state
+  reset simulation on the patched RTL), and both pass on run E13 at commit 65af010.
 - Release 1.2's `make signoff` from an empty build folder in one run (R10 at commit ca69149, ten
   threads): both revisions' stages, sign-off runs and checks in 3 hours 30 minutes, exit status 0,
   32.5 GB of the machine's 47 at the peak.
@@ -143,11 +152,14 @@ Open:
   decides the loop.
 - Data slew in the merge-rule revision: 316.7 ps at FF against 320 ps, on the scan enable pin of a
   hypothesis entry register (`g_entry[15].u_entry.parent[3]_reg/SE`), likely the scan enable leaf
-  that new registers join. Not traced.
-- The ECO route stopped twice on DRT-1231 at pins of nets that the ECO did not change, and the shared
-  recovery routed it in three attempts (about 52 minutes, against 20 in E10).
-- Runs at a fixed thread count do not repeat exactly: R10 differs from R9 from the clock tree
+  that new registers join. Not traced. E13's worst data slew is 297.1 ps.
+- The ECO route stopped twice on DRT-1231 at pins of nets that the ECO did not change in E12, and the
+  shared recovery routed it in three attempts (about 52 minutes, against 20 in E10). E13 routed in
+  one attempt.
+- Runs at a fixed thread count do not always repeat: R10 differs from R9 from the clock tree
   stage's legalisation on (0.2 um of wire by HPWL), which ends in 524 routed setup swaps against 591.
+  R11 and E13 repeat R9 and E11 in every sign-off figure. R9 and R11 ran alone on the machine, and
+  R10 beside another sign-off run for its first hour. The cause was not found.
 - Hold margin: the routed repair no longer routes, so setup keeps +29.0 ps at sign-off (R8: +7.2 ps),
   but hold at FF is +1.6 ps (R8: +3.4 ps), on an input port path (`prof_tuser[14]`) where no cell
   lies to swap.
@@ -186,6 +198,7 @@ is read from `$FLOW_HOME/platforms/asap7`. Nothing else is installed.
 | `make signoff` | every stage to the final database, then the base revision's sign-off run with `--record` and `make checks` beside the ECO revision's stages, whose detailed route waits for the end of that sign-off run, then the ECO revision's sign-off run beside its checks (`make eco-signoff`) |
 | `make views` | hand-off views of the base revision into `build/views/prach_engine/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) and their checks; `VIEWS_ODB=build/flow_eco/7_2_eco_hold.odb VIEWS_REVISION=prach_engine_eco` for the merge-rule revision |
 | `make checks` | the project's own checks on the final database: floorplan and scan targets, SLVT share and routed loop slack, four-state reset simulation, scan shift simulation, and the bench with the RTL checks bound in |
+| `make eco-checks` | the same checks on the merge-rule revision (its final ECO database and patched RTL), with the cell count, the grid against the base and the loop slack of both databases on global-route estimates |
 | `scripts/trace_compare.sh A B` | port traces of every bench run for two RTL revisions, cycle by cycle |
 | `scripts/check_reset_x.sh` | four-state reset simulation of the RTL in Icarus |
 | `scripts/check_rtl_binds.sh [SRC] [OUT]` | every bench run of the RTL in Verilator with `tb/prach_engine_rtl_checks.sv` bound into the design |

@@ -254,8 +254,11 @@ Field               Bits        Value
 ``list_start``      [63]        first command of the list
 ==================  ==========  =================================================================
 
-Lists go out in boundary order. Two lists can wait on the beam side. A boundary whose list finds both
-buffers waiting holds until the beam side has finished one of them.
+Lists go out in boundary order. A list holds one of the two beam-list buffers until the beam side has
+read its last command. By then at most two of the list's commands remain to be taken at the port, and
+the core side sees the buffer free a few ``core_clk`` cycles later. A boundary whose list finds both
+buffers busy goes on, its reports go out, and its list waits for a buffer. A later boundary with a list
+waits until that list has one.
 
 Throughput
 ----------
@@ -282,7 +285,7 @@ Configuration packet and earlier profiles   the packet waits until they are sear
 Codebook write and a scheduler pass         the write waits until the pass has finished
 Consecutive occasions of one context        the second starts from the table as the boundary of the first left it
 Boundary with a full report buffer          the boundary waits for room, and the ingress then stalls
-Boundary while both beam-list buffers busy  a boundary with a list waits for the beam side, one without a list does not wait
+Boundary while both beam-list buffers busy  the boundary goes on and its list waits for a buffer; a later boundary with a list waits until then, and one without a list waits only for the boundaries before it
 Detection on a table that is still loading  the search waits until the occasion's table is in place
 ==========================================  ==============================================================
 

@@ -394,16 +394,20 @@ writes four commands into one of the two beam-list buffers, alternating between 
 ``b`` is at codebook address ``b`` and a medium parent ``b`` at ``32 + b``. A 64-bit mask of listed
 codebook addresses in ``descent_ctrl``, cleared at each boundary, keeps a parent from being listed twice
 when several entries share it. At most 16 parents are listed, so a list is at most 64 commands and fits
-the 64 words of a buffer. A pass first waits until its buffer is free, which is how a boundary waits
-when both buffers are still with the beam side.
+the 64 words of a buffer. A pass first waits until its buffer is free. So a boundary whose list finds
+both buffers still with the beam side goes on, its reports go out, and only its pass waits; the next
+boundary that lists a parent then waits at its scan until that pass has finished, and a boundary
+without a list waits only for the boundaries before it.
 
 Each buffer has its own pair of toggles, a request from the core side and a done from the beam side,
 each through a three-flop ``sync_bit``. Both sides alternate between the buffers, so the buffer index
 is implied. The index of the list's last command (6 bits per buffer) travels beside the request as
 qualified data and stays stable until the done toggle comes back. ``beam_cmd`` copies it when the
 request arrives, reads the buffer on ``beam_clk`` and sends one command a cycle, marking the first and
-last command of the list. The read enable of a buffer is high only in a cycle in which ``beam_cmd``
-reads one of its commands. A full list of 64 commands takes 64 cycles of ``beam_clk`` (205 ns), which
+last command of the list. It flips the buffer's done toggle when it reads the list's last command, by
+which time at most two of the list's commands remain to be taken at the port: that one, in flight from
+the buffer, and at most one more in the output register or the skid entry. The read enable of a buffer
+is high only in a cycle in which ``beam_cmd`` reads one of its commands. A full list of 64 commands takes 64 cycles of ``beam_clk`` (205 ns), which
 fits within an occasion of four profiles (256 ns at N = 4).
 
 A beam reset clears the request synchronizers in ``beam_cmd``, and a core or a beam reset clears the

@@ -106,7 +106,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
  Records and shadow set
  ~~~~~~~~~~~~~~~~~~~~~~
  
-@@ -729,7 +741,7 @@
+@@ -733,7 +745,7 @@
     * - East, north part
       - 49 wide
       - records A and B stacked, hypothesis table against them
@@ -115,7 +115,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
     * - East, south part
       - 49 wide
       - noise floor, peak search, report unit
-@@ -921,7 +933,7 @@
+@@ -925,7 +937,7 @@
  
  So about 680 ps of logic and wire fit at placement, and (841 - 100) / 1.05 = 706 ps after routing. The
  30 ps between the two reserves is what routing may add to the loop's wires. The 100 ps kept after
@@ -124,7 +124,7 @@ Merge-rule revision of prach_engine, written by eco/make_patch.sh. Apply with ec
  
  After detailed routing the flow extracts the wires and repairs once more against the extracted
  parasitics. Setup is repaired by sizing and Vt swap only, and hold by delay buffers at SS and FF in
-@@ -985,15 +997,18 @@
+@@ -989,15 +1001,18 @@
  part of the sign-off bench, which must not reach inside the design, and they run only when the
  testbench is built with that file.
  
